@@ -1,0 +1,22 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_L.sv : clock gate behaviour for local unit simulations
+// ============================================================================
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open_q;
+
+  // Latch transparent while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      open_q = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open_q;
+
+endmodule
