@@ -182,7 +182,7 @@ The memory keeps its contents through both resets and is undefined at power-up.
 
 A tile reads its L1 and L2 words (offsets 0-4, 18-19 and 27) once its first
 beat has been accepted and the previous tile has finished its second layer,
-and reads its logit words (offsets 5-17, 19-26 and 27-31) at a fixed point of
+and reads its logit words (offsets 5-17, 20-26 and 28-31) at a fixed point of
 its first layer. A weight-memory write that has completed (WM_BUSY low) before
 a tile's first beat is accepted is used by that tile and by every later one.
 A write that is pending while a tile reads its weights gives that tile either
