@@ -235,10 +235,11 @@ STATUS        8      WM_BUSY          RO      a weight command is pending
 STATUS        9      CORE_RESET       RO      the core is in reset, as seen from pclk
 TILE_COUNT    15:0   COUNT            RO      output tiles completed since the core reset, wraps
 WM_ADDR       7:0    ADDR             RW      word address, 32 x gain + offset
-WM_CMD        1:0    CMD              WO      1 writes WM_WDATA to ADDR, 2 reads ADDR
+WM_CMD        31:0   CMD              WO      1 writes WM_WDATA to ADDR, 2 reads ADDR
 ============  =====  ===============  ======  ====================================================
 
-irq is high while (STATUS[1:0] & CTRL[1:0]) is not zero. Writing 1 to a sticky
+WM_CMD reads as 0 without an error. irq is high while (STATUS[1:0] &
+CTRL[1:0]) is not zero. Writing 1 to a sticky
 STATUS bit clears it, and writing 0 leaves it. A sticky bit that is set and
 cleared in the same cycle stays set.
 
