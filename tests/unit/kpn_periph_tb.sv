@@ -580,7 +580,7 @@ module kpn_periph_tb;
       shadow_addr  = '0;
       shadow_wdata = '0;
     end else if (apb_handshake && pwrite && !pslverr) begin
-      if (paddr == WM_CMD_OFFSET && pwdata[1:0] == 2'd1) begin
+      if (paddr == WM_CMD_OFFSET && pwdata == 32'd1) begin
         allowed[{shadow_addr, shadow_wdata}] = 1'b1;
       end
       if (paddr == WM_ADDR_OFFSET) begin
@@ -885,14 +885,13 @@ module kpn_periph_tb;
     end
     expect_read(STATUS_OFFSET, 32'h0, 1'b0, "STATUS after commands");
 
-    // Bits above the command field are ignored
+    // A command value with upper bits set is refused
+    data = wm_word(8'h3C);
     value = {$urandom, $urandom};
     wm_setup(8'h3C, value);
-    expect_write(WM_CMD_OFFSET, 32'h0000_0105, 1'b0, "WM_CMD with upper bits");
+    expect_write(WM_CMD_OFFSET, 32'h0000_0105, 1'b1, "WM_CMD with upper bits");
     wm_wait_idle("WM_CMD with upper bits");
-    check(wm_word(8'h3C) === value, "WM_CMD with upper bits wrote");
-    wm_read(8'h3C, data, "read back with upper bits");
-    check(data === value, "read back word");
+    check(wm_word(8'h3C) === data, "WM_CMD with upper bits left the word");
   endtask
 
   task automatic test_framing();
