@@ -2,7 +2,7 @@
 // kpn_apb_regs.sv : APB register file and its clock crossings
 // ============================================================================
 module kpn_apb_regs #(
-  parameter int COLUMNS = 5
+  parameter int COLUMNS = 4
 ) (
   input  logic        pclk,
   input  logic        apb_reset,

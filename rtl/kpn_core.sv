@@ -2,7 +2,7 @@
 // kpn_core.sv : compute core of the denoiser network
 // ============================================================================
 module kpn_core #(
-  parameter int COLUMNS = 5
+  parameter int COLUMNS = 4
 ) (
   input  logic                           clk,
   input  logic                           rst,

@@ -2,7 +2,7 @@
 // kpn_kernel_apply.sv : two-lane kernel products, sum and rounding
 // ============================================================================
 module kpn_kernel_apply #(
-  parameter int COLUMNS = 5
+  parameter int COLUMNS = 4
 ) (
   input  logic                  clk,
   input  logic                  rst,

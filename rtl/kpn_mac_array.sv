@@ -2,7 +2,7 @@
 // kpn_mac_array.sv : weight-stationary 8-row MAC array with split mode
 // ============================================================================
 module kpn_mac_array #(
-  parameter int COLUMNS = 5
+  parameter int COLUMNS = 4
 ) (
   input  logic                                                clk,
   input  logic                                                stall,

@@ -2,7 +2,7 @@
 // kpn_sequencer.sv : tile schedule, weight loads and pipeline control
 // ============================================================================
 module kpn_sequencer #(
-  parameter  int COLUMNS = 5,
+  parameter  int COLUMNS = 4,
   localparam int GROUPS  = kpn_pkg::groups(COLUMNS),
   localparam int SLOTS   = GROUPS + 2
 ) (

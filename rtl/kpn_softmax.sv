@@ -2,7 +2,7 @@
 // kpn_softmax.sv : two-lane softmax from logits to kernel taps
 // ============================================================================
 module kpn_softmax #(
-  parameter int COLUMNS = 5
+  parameter int COLUMNS = 4
 ) (
   input  logic                      clk,
   input  logic                      rst,

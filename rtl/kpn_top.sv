@@ -2,7 +2,7 @@
 // kpn_top.sv : top level of the kernel-prediction denoiser
 // ============================================================================
 module kpn_top #(
-  parameter int COLUMNS = 5
+  parameter int COLUMNS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

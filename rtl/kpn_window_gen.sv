@@ -2,7 +2,7 @@
 // kpn_window_gen.sv : input-buffer reads for L1 taps and window rows
 // ============================================================================
 module kpn_window_gen #(
-  parameter  int COLUMNS = 5,
+  parameter  int COLUMNS = 4,
   localparam int GROUPS  = kpn_pkg::groups(COLUMNS)
 ) (
   input  logic                  clk,

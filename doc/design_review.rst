@@ -1,0 +1,70 @@
+============================
+Basilisk-KPN design review
+============================
+
+The block plan was reviewed against the requirements by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across corners and boundaries, clock and power plans, and the design's own
+hazards. A second review of the plan added four cases (S1 to S4) on resets and
+framing. Every finding below held, and each was fixed before or while the RTL
+was written. The last column names the test or run that covers it. Bench runs
+are those of the top-level testbench, and unit benches are in the unit test
+folder.
+
+1 Findings
+==========
+
+The findings, their severity, the fix and the covering test are listed below.
+
+====  ==============================================  ========  ==================================================  ===================================================
+ID    Failing case                                    Severity  Fix                                                 Covered by
+====  ==============================================  ========  ==================================================  ===================================================
+R1    A downstream that raises tready only while      high      The stall is the registered ready low while the     Bench run lazy_ready, bit-exact and without hang
+      tvalid is high never gets a beat, because a               output stage holds a beat. Both terms are flops.
+      stall on the registered ready alone freezes
+      the block from reset on
+R2    A core reset under backpressure clears no       high      An active reset opens every clock gate and          Bench run core_reset with m_axis_tready held low
+      gated register, and stale pairs leave after               overrides the stall and every hold. Macro enables   through the reset, and the four-state reset
+      the reset                                                 stay off                                            simulation
+R3    The kit's SRAM models write by OR and start     high      The project's own model of each macro overwrites    Bench runs workload, paced and weights (rewrite
+      at X, so no multi-tile run can be bit-exact               on write, gives X while idle and starts at X        between tiles), on RTL and on netlists
+R4    An APB weight access waits on the stream        medium    Weight commands are posted with WM_BUSY, a second   Bench run weights (commands during a long stall),
+      and hangs the bus under backpressure                      command while busy ends with pslverr, read-back     periphery unit bench
+                                                                is polled
+R5    A port completes a transfer in the cycle its    medium    s_axis_tready, m_axis_tvalid and pready are gated   Assertions in bench runs core_reset, apb_reset and
+      reset asserts                                             by the flopped reset of their domain (see S2)       both_resets, periphery unit bench
+R6    With a partial-sum register in every PE the     high      Each half-column sums its four products in one      Bench run workload (tile_cycles), softmax unit
+      two pixels of a pair finish four cycles                   tree, with the only register at the cut, so rows    bench (logit-to-output latency)
+      apart, costing latency or 4 cycles a phase                4 to 7 lag by one cycle in both modes
+R7    The first tile after reset has no earlier       medium    L1 and L2 weights load once the tile's first beat   Bench run paced, with a different gain on every tile
+      phase C to load its L1 and L2 weights, and                has given the gain and the previous tile has left   including the first (latency_spread 0)
+      a gain change overwrites logit weights still              phase B. Logit weights load at a fixed cycle of
+      in use                                                    phase A
+R8    At C = 4 the logits 20 to 24 have no weight     medium    Each PE holds 2 + ceil(25/C) weights and each       Every bench run at C = 4, unit benches at C = 4 and
+      register or scale                                         requantizer ceil(25/C) scales                       5, trial synthesis at both
+R9    A 16 x 17 tap product with its final add and    medium    Two-cycle tap multiply, six-stage radix-8           Softmax unit bench (20 cycles), placed timing at SS
+      a radix-2 divider do not fit the cycle at SS              reciprocal, 25-tap sum in carry-save form
+R10   The softmax estimate lies below its own         medium    The outline is sized from the synthesized area,     Trial synthesis (cell count per unit)
+      structure and undersizes the outline                      not from the estimate
+S1    After a core reset in mid-tile the loader       high      An early tlast drops the partial tile and the       Bench runs core_reset (source continues the old
+      takes the rest of the old tile as a new one,              next beat starts a new one. Beat 648 without        tile after the reset) and framing
+      and every later tile is split                             tlast drops the tile and discards through the
+                                                                next tlast
+S2    An asynchronous reset assertion changes the     medium    Reset assertion is synchronized as well as          Periphery unit bench (no handshake from the third
+      macro enables and port handshakes inside the              release, so reset, macro enables and port gating    edge after the pin falls), bench reset runs
+      setup window of running logic                             change together after a clock edge
+S3    presetn clears the held address and data of a   medium    The command copies its address and data into        Periphery unit bench (presetn swept over every
+      pending weight write while the core still                 held registers that no reset clears                 phase of the handshake), bench run weights
+      sees the request, so zero is written to word 0
+S4    A core reset cancels an acknowledged weight     medium    A sticky STATUS.WM_CANCEL bit, with its interrupt   Bench run weights (core reset with a command
+      write without telling software                            enable, reports the cancelled command               pending), periphery unit bench (rst_n sweep)
+====  ==============================================  ========  ==================================================  ===================================================
+
+2 Changes to the plan
+=====================
+
+Two fixes change the plan. S2 moves the reset assertion behind the
+synchronizer, so a port may still complete a handshake on the first two edges
+after its reset pin falls. That beat belongs to a tile that the reset drops,
+and the R5 assertions count from the third edge. S1 replaces the plan's rule
+that the loader keeps counting 648 beats after a framing error.
