@@ -523,8 +523,8 @@ module kpn_sequencer #(
   // Checks
   // --------------------------------------------------------------------------
 
-  fm0_port_free : assert property (@(posedge clk) disable iff (rst) !(read0 && write0));
-  fm1_port_free : assert property (@(posedge clk) disable iff (rst) !(read1 && write1));
-  one_load      : assert property (@(posedge clk) disable iff (rst) !(l12_run_q && logit_run_q));
+  fm0_port_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read0 && write0));
+  fm1_port_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read1 && write1));
+  one_load      : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(l12_run_q && logit_run_q));
 
 endmodule

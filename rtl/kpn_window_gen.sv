@@ -423,7 +423,7 @@ module kpn_window_gen #(
   assign core_ib_ce   = ib_ce_q;
   assign core_ib_addr = ib_addr_q;
 
-  one_reader : assert property (@(posedge clk) disable iff (rst)
+  one_reader : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                 !(l1_req && win_req && l1_buffer_q == win_buffer_q));
 
 endmodule
