@@ -76,7 +76,8 @@
       "+test=apb_reset",
       "+test=both_resets",
       "+test=weights",
-      "+test=framing"
+      "+test=framing",
+      "+test=reciprocal"
     ]
   },
   "spec": "doc/specification.rst",

@@ -196,6 +196,8 @@ the old or the new word, and each word is decided on its own.
 
 The APB registers are 32 bits wide at the word-aligned byte offsets below.
 Every access completes without wait states once presetn has been released.
+prdata and pslverr keep the values of the last completed transfer until the
+access phase of the next one.
 An access to an unmapped or unaligned offset, or a write to a read-only
 register, ends with pslverr high and has no effect; such reads return 0.
 

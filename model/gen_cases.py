@@ -121,6 +121,107 @@ def tile_structured(kind):
 
 
 # ----------------------------------------------------------------------------
+# Reciprocal edge tiles
+# ----------------------------------------------------------------------------
+
+# An error of 16 in the partial remainder of quotient digit 2 (bits 11:9 of R)
+# moves the final remainder of 2^32 / S by 16 x 8^3 = 2^13. It changes R only
+# when R lies that close to a step, so the tiles look for such sums. Bit 4 of
+# that partial remainder tells which way a flipped bit would move it.
+EDGE_MARGIN      = 16 << 9
+EDGE_DIGIT_SHIFT = 9
+EDGE_BIT         = 16
+EDGE_TILES       = 2
+EDGE_TRIES       = 400
+
+# The sweep set drawn at this seed offset reaches most digit classes at most pixels.
+EDGE_SEED        = 100
+
+
+def sweep_set(rng):
+    w1 = rand_matrix(rng, 4, 6, -127, 127)
+    for k in range(4):
+        w1[k][5] = rng.choice([-1, 1]) * rng.randint(60, 127)
+    w2 = rand_matrix(rng, 4, 4, -127, 127)
+    w3 = rand_matrix(rng, 25, 4, -127, 127)
+    mult = [rng.randint(0x4000, 0xFFFF) for _ in range(m.SCALES)]
+    layer1 = rng.randint(19, 23)
+    layer2 = rng.randint(18, 22)
+    logit = rng.randint(18, 23)
+    shift = [layer1] * 4 + [layer2] * 4 + [logit + rng.randint(-1, 1) for _ in range(25)]
+    return m.pack_gain(w1, w2, w3, mult, shift)
+
+
+def softmax_sum(logits):
+    top = max(logits)
+    exps = [m.exponent(top - value) for value in logits]
+    return exps, sum(exps)
+
+
+def kernel_output(exps, recip, pixels):
+    return m.apply_kernel([(e * recip) >> 16 for e in exps], pixels)
+
+
+def edge_class(total):
+    """Digit 2 of R, and the side of the step that a flipped bit 4 would cross."""
+    recip = (1 << 32) // total
+    rest = (1 << 32) - recip * total
+    partial = ((1 << 20) - (recip >> (EDGE_DIGIT_SHIFT + 3)) * total) << 3
+    side = -1 if partial & EDGE_BIT else 1
+    if (side < 0 and rest < EDGE_MARGIN) or (side > 0 and total - rest <= EDGE_MARGIN):
+        return (recip >> EDGE_DIGIT_SHIFT) & 7, side
+    return None
+
+
+def edge_sensitive(rng, raw, level, r, c, exps, recip, side):
+    for _ in range(EDGE_TRIES):
+        pixels = m.window(raw, r, c)
+        if kernel_output(exps, recip, pixels) != kernel_output(exps, recip + side, pixels):
+            return True
+        for dy in range(5):
+            for dx in range(5):
+                raw[r + dy][c + dx] = (level[r + dy][c + dx] << 5) | rng.randint(0, 31)
+    return False
+
+
+def tile_edges(rng, params, first_column, used):
+    """Target pixels on disjoint windows each take a noise value that puts their
+    reciprocal near a step, and their window's low raw bits are then set so that
+    a reciprocal one step off changes the output."""
+    level = [[rng.randint(8, 127) for _ in range(m.TILE)] for _ in range(m.TILE)]
+    raw = [[(level[y][x] << 5) | rng.randint(0, 31) for x in range(m.TILE)] for y in range(m.TILE)]
+    noise = [[rng.randint(0, 255) for _ in range(m.TILE)] for _ in range(m.TILE)]
+
+    for r in range(0, m.OUT, 5):
+        for c in range(first_column, m.OUT, 6):
+            y = r + m.HALO
+            x = c + m.HALO
+
+            # Noise values by class
+            options = {}
+            for value in range(128):
+                noise[y][x] = value << 1
+                _, _, logits = m.pixel_logits(raw, noise, r, c, params)
+                found = edge_class(softmax_sum(logits)[1])
+                if found is not None and found not in options:
+                    options[found] = value
+            noise[y][x] = rng.randint(0, 255)
+
+            # Least used class whose window can be made sensitive
+            for chosen in sorted(options, key=lambda key: (used.get(key, 0), key)):
+                noise[y][x] = (options[chosen] << 1) | rng.randint(0, 1)
+                _, _, logits = m.pixel_logits(raw, noise, r, c, params)
+                exps, total = softmax_sum(logits)
+                recip = (1 << 32) // total
+                if edge_sensitive(rng, raw, level, r, c, exps, recip, chosen[1]):
+                    used[chosen] = used.get(chosen, 0) + 1
+                    break
+            else:
+                noise[y][x] = rng.randint(0, 255)
+    return raw, noise
+
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
@@ -175,6 +276,15 @@ def main():
     late[5 * m.WORDS_PER_GAIN:6 * m.WORDS_PER_GAIN] = gain_set(random.Random(args.seed + 5), 0)
     tiles = [tile_random(rng) for _ in range(4)]
     write_case(args.out, "rewrite", image, tiles, [5, 5, 5, 5], image_late=late, late_from=2)
+
+    # Reciprocal edges on lane 1 (odd columns), with gain 7 replaced by a sweep set
+    edge_rng = random.Random(args.seed + EDGE_SEED)
+    edge_image = list(image)
+    edge_image[7 * m.WORDS_PER_GAIN:8 * m.WORDS_PER_GAIN] = sweep_set(edge_rng)
+    params = m.unpack_gain(edge_image, 7)
+    used = {}
+    tiles = [tile_edges(edge_rng, params, 1, used) for _ in range(EDGE_TILES)]
+    write_case(args.out, "reciprocal", edge_image, tiles, [7] * EDGE_TILES)
 
 
 if __name__ == "__main__":
