@@ -31,7 +31,7 @@ Output stage          153       153       500
 APB and crossings     1,313     1,310     1,500
 Macro wrappers        2,541     2,541     2,000
 Total                 63,023    58,585    53,500
-Cell area (um2)       17,889    17,292    8,200
+Cell area (um2)       8,792     8,195     8,200
 ====================  ========  ========  ===========
 
 3 Decision
@@ -40,12 +40,14 @@ Cell area (um2)       17,889    17,292    8,200
 Neither width comes near the planned 50,000 cells. C = 4 comes nearer, at
 58,585 cells, and is an accepted width (200 Mpix/s, one tile every 5,120
 cycles, 20/C cycles per pixel), so COLUMNS is set to 4. The planned size is
-corrected to about 59,000 cells and 17,300 um2 of cells. Nothing was padded or
-cut. The softmax and the requantizers are the units furthest above their
+corrected to about 59,000 cells with hierarchy kept, and 54,700 cells in the
+flat netlist that the flow uses (run 01). Nothing was padded or
+cut. The cell area excludes the 9,097 um2 of the five macros. The softmax and
+the requantizers are the units furthest above their
 estimates, because the estimate left out the tap multipliers' partial-product
 arrays and the two-cycle 24 x 16 requantization multipliers with their scale
 banks.
 
-The cell area is about twice the planned 8,200 um2, so the outline grows with
-it. At 54% utilization with 9,097 um2 of macros the core is about 48,900 um2
-before scan, which the floorplan script derives from the synthesized netlist.
+The cell area is close to the planned 8,200 um2, so the planned outline of
+about 32,000 um2 at 54% utilization holds. The floorplan script derives the
+exact figure from the synthesized netlist.

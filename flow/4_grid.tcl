@@ -1,0 +1,58 @@
+# ==============================================================================
+# 4_grid.tcl : power grid from followpin rails to M9 block pins
+# ==============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_stage 3_pins
+setup_timing
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Standard-cell grid
+# ------------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_top
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+
+# M8 and M9 carry supply only. M7 holds nothing but the via stacks from M6,
+# so all of it stays free for signals. The M8 pair repeats the M6 pair's
+# phase (spacing 3.8 = 5.4 - 1.6), so that each M8 strap lies over an M6
+# strap of its own net.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 5.6
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 5.6
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The kit's cut spacing on V6 and V7 is wider than the default via arrays,
+# and so is that of V8 against the M8 and M9 straps.
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------------------------
+# Their supply pins are M4 bars across the macro; the M5 straps of the core
+# grid pass over them and take vias down.
+define_pdn_grid -name memories -macro -cells $macros -halo [list $macro_halo_y $macro_halo_y $macro_halo_y $macro_halo_y] \
+    -voltage_domains CORE
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 4_grid

@@ -1,0 +1,27 @@
+====
+Runs
+====
+
+Each decisive layout run has a record beside this file. The table below
+gives the stage that each reached and its figures. Setup is at SS, hold at
+FF, both with 5 % derates and 30 ps (setup) and 10 ps (hold) uncertainty.
+Placement figures use ideal clocks. Area is the design area of placed cells
+and macros, or of the synthesized netlist for run 01.
+
+====  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
+Run   Record                      Stage         WNS (ps)   TNS (ps)  Hold (ps)  Overflow    DRC count   Area (um2)
+====  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
+01    01_first_synthesis.rst      synthesis     -4,162     n/a       n/a        n/a         n/a         17,677
+02    02_first_placement.rst      placement     +16.2      0         -7.5       n/a         n/a         n/a
+03    03_first_route.rst          GDS           +3.6       0         +10.6      19          0           n/a
+04    04_memory_clock.rst         GDS           +25.4      0         +15.9      1           0           18,928
+05    05_port_hold.rst            placement     +7.7       0         -5.1       n/a         n/a         18,262
+06    06_extraction.rst           GDS           +22.7      0         +25.0      2           0           19,224
+====  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
+
+Runs 01 to 03 had the five-column RTL and runs 04 to 06 the four-column
+RTL. For runs 03 and 04 the routed figures are those of the post-route
+repair on its own extraction, since their final reports lacked the wire
+parasitics (run 06). Overflow counts the tracks over capacity after global
+routing, and the DRC count is the router's own check. Area figures marked
+n/a were not recorded for that run.
