@@ -29,7 +29,7 @@ HOOK_DIR := $(abspath tools/hooks)
 
 define run_layout
 	env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) BUILD_DIR=$(abspath $(BUILD)) \
-	    NETLIST=$(abspath $(SYNTH_DIR)/kpn_top.v) SDC_FILE=$(abspath $(SDC_FUNC)) \
+	    NETLIST=$(abspath $(SYNTH_DIR)/kpn_top.v) SDC_FILE=$(abspath $(SDC_FUNC)) SDC_SHIFT_FILE=$(abspath $(SDC_SHIFT)) \
 	    HOOK_DIR=$(HOOK_DIR) THREADS=$(THREADS) \
 	    $(LAYPNR) -exit -threads $(THREADS) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1
 endef
@@ -40,33 +40,26 @@ endef
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real folder with its inputs one level below. Scan
 # is held off and the scan outputs are taken off both designs.
-EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_DIR     = $(realpath $(BUILD))/equiv
+EQUIV_NETLIST = $(BUILD)/8_detail_place.v
+EQUIV_JOB    := tools/equiv.yaml
 
-equiv: $(BUILD)/8_detail_place.def $(SYNTH_DIR)/kpn_top.v
+# The hints go by their real path too: through the build link eqcheck drops
+# them without an error and then finds no relation between the registers.
+EQUIV_HINTS   = $(realpath $(SYNTH_DIR))/stages
+
+equiv: $(BUILD)/8_detail_place.def $(SYNTH_DIR)/kpn_top.v $(EQUIV_JOB)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top kpn_top $(addprefix --lib ,$(EQUIV_LIB_FILES) $(EQUIV_MACRO_LIBS)) \
-	    --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(abspath $(RTL_FILES)) > $(EQUIV_DIR)/ref.log 2>&1
-	sed -e '/^ *output \[7:0\] scan_out;/d' -e '/^ *assign scan_out\[/d' \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/findings.txt \
+	    -o $(EQUIV_DIR)/in/ref.v $(abspath $(RTL_FILES)) > $(EQUIV_DIR)/ref.log 2>&1
+	sed -e 's/^\( *\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' \
 	    -e 's/^\( *\)scan_in,$$/\1scan_in);/' -e '/^ *scan_out);$$/d' \
-	    $(BUILD)/8_detail_place.v > $(EQUIV_DIR)/in/placed.v
-	printf '%s\n' \
-	    "input_paths:" \
-	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	    "  - ['in/placed.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: 'kpn_top'" \
-	    "verilog_design2_top: 'kpn_top'" \
-	    "liberty_files: [$(EQUIV_LIBS)]" \
-	    "mode: replace" \
-	    "reset: {rst_n: 0, presetn: 0}" \
-	    "reset_cycles: 4" \
-	    "golden_x: free" \
-	    "coarse_cells: true" \
-	    "clock: ['clk', 'pclk']" \
-	    "control_rule: off" \
-	    "constants: {scan_en: 0, scan_mode: 0}" \
-	    "hints: ['$(abspath $(SYNTH_DIR))/stages']" \
-	    "budget_wall_s: 3000" > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > equiv.log 2>&1
+	    $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/placed.v
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e "s|@HINTS@|$(EQUIV_HINTS)|" -e "s|@THREADS@|$(THREADS)|" \
+	    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
+	    status=$$?; grep -h Verdict $(EQUIV_DIR)/equiv.log; exit $$status
 
 EQUIV_LIBS = $(shell for lib in $(EQUIV_LIB_FILES) $(EQUIV_MACRO_LIBS); do printf "'%s', " $$lib; done | sed 's/, $$//')
 EQUIV_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -75,3 +68,20 @@ EQUIV_LIB_FILES = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 
 .PHONY: equiv
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+# The simulator runs the RTL in four states from power-up, and the bench
+# fails if a control output is unknown once each reset has been applied.
+POPPY       ?= poppy
+RESET_X_DIR := build/reset_x
+
+reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	printf '%s\n' $(RTL_FILES) $(sort $(wildcard sim/*.sv)) tests/reset_x/kpn_reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	$(POPPY) sim -f $(RESET_X_DIR)/files.f --top kpn_reset_x_tb --seed 1 > $(RESET_X_DIR)/sim.log 2>&1 \
+	    || { grep "RESET-X" $(RESET_X_DIR)/sim.log; tail -n 3 $(RESET_X_DIR)/sim.log; exit 1; }
+	grep -x "RESET-X PASS" $(RESET_X_DIR)/sim.log
+
+.PHONY: reset-x
