@@ -100,11 +100,13 @@ s_axis_tvalid at the block's pins within 400 ps of the clock edge, and can use
 400 ps to capture s_axis_tready. The tone mapper has the same rule with 450 ps.
 rst_n and presetn are synchronized inside and have no budget in func mode, and
 scan_mode is held constant there. clk and rst_n enter at the centre of the
-south edge.
+south edge, with pclk, presetn and the APB ports to their west and the scan
+ports to their east.
 
 The Liberty timing arcs are measured from the clk and pclk pins, so they
-include the block's clock insertion delay. The ISP's clock tree balances the
-neighbouring registers against these arcs.
+include the block's clock insertion delay, which is 123 to 270 ps for clk and
+84 to 173 ps for pclk at SS in the current layout. The ISP's clock tree
+balances the neighbouring registers against these arcs.
 
 4 Stream contract
 =================
@@ -115,17 +117,20 @@ and holds s_axis_tready low while both input buffers are busy, while stalled
 and while the core is in reset. A framing error drops the tile and sets
 STATUS.FRAME_ERR, and the block falls back into step at the next tile boundary.
 
-The block sends each output tile as 512 beats, one every BEAT_PERIOD cycles
-(HWCFG, 5 at COLUMNS = 5), and then pauses until the next tile's outputs begin.
-The first output beat of every tile comes a constant number of cycles after
-that tile's last input beat, whatever the gain, under two conditions:
+The block is built with COLUMNS = 4. It computes one tile every 5,120 cycles,
+which is 5 cycles per pixel or 200 Mpix/s at 1.0 GHz, enough for 4K24. It sends
+each output tile as 512 beats, one every BEAT_PERIOD cycles (HWCFG, 7 at
+COLUMNS = 4), and then pauses until the next tile's outputs begin. The first
+output beat of every tile comes a constant number of cycles after that tile's
+last input beat, whatever the gain, under two conditions:
 
 - m_axis_tready is held high
 - each tile's last input beat comes at least 20/COLUMNS x 1,024 cycles after
-  the previous tile's last beat, which is 4,096 cycles at COLUMNS = 5
+  the previous tile's last beat, which is 5,120 cycles at COLUMNS = 4
 
 The tone mapper has no elastic buffer, so it must hold m_axis_tready high in
-normal operation. The constant itself is measured by the paced bench run.
+normal operation. The paced bench run measures the constant at COLUMNS = 4 as
+1,578 cycles from a tile's last input beat to its first output beat.
 
 Backpressure is allowed and loses nothing. While m_axis_tready is low and a
 beat is waiting, the whole block stalls one cycle later, input included, and
@@ -200,18 +205,30 @@ and trails the core by up to 8 pclk cycles.
 
 Test uses the ports scan_en, scan_mode, scan_in[7:0] and scan_out[7:0], all on
 the south edge. In func mode scan_en and scan_mode must be held low, and
-scan_out is then driven low. The chains are assigned as follows.
+scan_out is then driven low, since each scan_out passes through an AND with
+scan_mode. Chains 0 to 6 hold every clk register and chain 7 every pclk
+register.
 
-=======  =====  ================================================================
-Chains   Clock  Registers
-=======  =====  ================================================================
-0 to 6   clk    every clk register, balanced over the seven chains
-7        pclk   every pclk register
-=======  =====  ================================================================
+The kit's scan flop has only an inverted output, so a chain's output may be
+inverted relative to its input, depending on the chain. The table below gives
+each chain's length and parity. These figures come from the current layout and
+are rebuilt with it whenever the chains are stitched again.
 
-The chain lengths are set when the chains are stitched after the first global
-placement, and are reported with the hand-off views. In shift mode both clocks
-run at 100 MHz and every scan port has a 5 ns budget. scan_en opens every clock
+=====  =====  ======  ==================
+Chain  Clock  Flops   scan_out against
+                      scan_in
+=====  =====  ======  ==================
+0      clk    1,319   inverted
+1      clk    1,319   inverted
+2      clk    1,319   inverted
+3      clk    1,320   not inverted
+4      clk    1,324   not inverted
+5      clk    1,319   inverted
+6      clk    1,320   not inverted
+7      pclk   286     not inverted
+=====  =====  ======  ==================
+
+In shift mode both clocks run at 100 MHz and every scan port has a 5 ns budget. scan_en opens every clock
 gate. scan_mode high bypasses the reset synchronizers, so rst_n and presetn
 then reset their domains directly. The SRAM macros are not on the chains, and
 their read data is observed through registers that are.

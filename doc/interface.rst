@@ -105,13 +105,13 @@ Index  Source               Conversion
 Every activation lies in 0 to 127. The layers are as follows, with weights
 w1[k][i], w2[k][i] and w3[j][i] taken from the selected gain's weight set.
 
-======  ==============================  ========  ==============================
-Layer   Accumulator                     Outputs   Result
-======  ==============================  ========  ==============================
-L1      a1[k] = sum(i<6) w1[k][i] x in[i]   4     h1[k] = max(0, rq(a1[k], k))
-L2      a2[k] = sum(i<4) w2[k][i] x h1[i]   4     h2[k] = max(0, rq(a2[k], 4+k))
-logits  a3[j] = sum(i<4) w3[j][i] x h2[i]   25    l[j] = rq(a3[j], 8+j)
-======  ==============================  ========  ==============================
+======  =================================  =======  ==============================
+Layer   Accumulator                        Outputs  Result
+======  =================================  =======  ==============================
+L1      a1[k] = sum(i<6) w1[k][i] x in[i]  4        h1[k] = max(0, rq(a1[k], k))
+L2      a2[k] = sum(i<4) w2[k][i] x h1[i]  4        h2[k] = max(0, rq(a2[k], 4+k))
+logits  a3[j] = sum(i<4) w3[j][i] x h2[i]  25       l[j] = rq(a3[j], 8+j)
+======  =================================  =======  ==============================
 
 Weights are signed 8-bit values. Accumulators are 24-bit signed, which no
 input can overflow.
@@ -226,7 +226,7 @@ listed read as 0 and ignore writes.
 ============  =====  ===============  ======  ====================================================
 Register      Bits   Field            Access  Function
 ============  =====  ===============  ======  ====================================================
-HWCFG         3:0    COLUMNS          RO      number of array columns (5)
+HWCFG         3:0    COLUMNS          RO      number of array columns (4)
 HWCFG         7:4    ROWS             RO      number of array rows (8)
 HWCFG         12:8   BEAT_PERIOD      RO      clk cycles between output beats, ceil(25/COLUMNS)
 CTRL          0      FRAME_IRQ_EN     RW      irq follows STATUS.FRAME_ERR
@@ -295,10 +295,10 @@ once its last beat has been accepted and the previous tile has left the array.
 6.2 Output and throughput
 -------------------------
 
-The array computes one tile every 20/COLUMNS x 1024 cycles, which is 4,096
-cycles at COLUMNS = 5. Output beats of a tile come one every BEAT_PERIOD
+The array computes one tile every 20/COLUMNS x 1024 cycles, which is 5,120
+cycles at COLUMNS = 4. Output beats of a tile come one every BEAT_PERIOD
 cycles during the last phase of its compute, and there is a gap between tiles.
-When every tile's last input beat comes at least 4,096 cycles after the
+When every tile's last input beat comes at least 5,120 cycles after the
 previous tile's last input beat, and m_axis_tready is held high, the first
 output beat of every tile comes a constant number of cycles after its last
 input beat, whatever the gain settings.
