@@ -15,12 +15,14 @@ RTL_FILES := rtl/kpn_pkg.sv $(filter-out rtl/kpn_pkg.sv,$(sort $(wildcard rtl/*.
 SDC_FUNC  := constraints/kpn_func.sdc
 SDC_SHIFT := constraints/kpn_shift.sdc
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FUNC) $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all synth floorplan place cts route final views signoff check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route final views signoff check-floorplan clean FORCE \
+        ci bench unit vt-mix early
 all: final
 
 include tools/tools.mk
+include tools/scan.mk
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -121,8 +123,67 @@ check-floorplan: $(CHECK_DEF) $(SYNTH_DIR)/kpn_top.v
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl \
 	    --platform $(PLATFORM_DIR) --netlist $(SYNTH_DIR)/kpn_top.v
 
-signoff: final
-	signoff run signoff/kpn.toml
+vt-mix: $(BUILD)/12_final.def
+	python3 scripts/check_vt_mix.py $(BUILD)/12_final.def
+
+# ------------------------------------------------------------------------------
+# Unit benches
+# ------------------------------------------------------------------------------
+# The logit-to-output latency is measured by the softmax unit bench.
+UNIT_DIR    := build/unit
+UNIT_FLAGS  := --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+               --x-assign unique --x-initial unique
+UNIT_COMMON := rtl/kpn_pkg.sv sim/ICGx1_ASAP7_75t_L.sv sim/kpn_sram_model.sv sim/fakeram_256x128.sv \
+               sim/fakeram7_256x256.sv sim/fakeram_256x64.sv rtl/kpn_clock_gate.sv rtl/kpn_sram.sv
+CORE_FILES  := rtl/kpn_pe.sv rtl/kpn_mac_array.sv rtl/kpn_requant.sv rtl/kpn_fm_pack.sv \
+               rtl/kpn_sequencer.sv rtl/kpn_window_gen.sv rtl/kpn_core.sv tests/unit/kpn_core_tb.sv
+SOFTMAX_FILES := rtl/kpn_csa_tree.sv rtl/kpn_partial_products.sv rtl/kpn_exponent.sv \
+               rtl/kpn_divide_stage.sv rtl/kpn_reciprocal.sv rtl/kpn_softmax.sv rtl/kpn_kernel_apply.sv \
+               tests/unit/kpn_softmax_tb.sv
+PERIPH_FILES := rtl/kpn_sync_bit.sv rtl/kpn_reset_sync.sv rtl/kpn_reset_ctrl.sv rtl/kpn_tile_loader.sv \
+               rtl/kpn_output_stage.sv rtl/kpn_wm_port.sv rtl/kpn_cdc_command.sv rtl/kpn_cdc_event.sv \
+               rtl/kpn_cdc_count.sv rtl/kpn_apb_regs.sv tests/unit/kpn_periph_tb.sv
+
+unit:
+	@mkdir -p $(UNIT_DIR)
+	for columns in 4 5; do \
+	    verilator $(UNIT_FLAGS) --top-module kpn_core_tb -GCOLUMNS=$$columns -Mdir $(UNIT_DIR)/core$$columns \
+	        -o core_tb $(UNIT_COMMON) $(CORE_FILES) > $(UNIT_DIR)/core$$columns.build.log 2>&1 || exit 1; \
+	    $(UNIT_DIR)/core$$columns/core_tb +verilator+rand+reset+2 | tee $(UNIT_DIR)/core$$columns.log | tail -1 | grep -qx "BENCH PASS" || exit 1; \
+	    $(UNIT_DIR)/core$$columns/core_tb +verilator+rand+reset+2 +stall=30 +seed=7 | tail -1 | grep -qx "BENCH PASS" || exit 1; \
+	    verilator $(UNIT_FLAGS) --top-module kpn_softmax_tb -GCOLUMNS=$$columns -Mdir $(UNIT_DIR)/softmax$$columns \
+	        -o softmax_tb $(UNIT_COMMON) $(SOFTMAX_FILES) > $(UNIT_DIR)/softmax$$columns.build.log 2>&1 || exit 1; \
+	    $(UNIT_DIR)/softmax$$columns/softmax_tb +verilator+rand+reset+2 | tee $(UNIT_DIR)/softmax$$columns.log | tail -1 | grep -qx "BENCH PASS" || exit 1; \
+	    $(UNIT_DIR)/softmax$$columns/softmax_tb +verilator+rand+reset+2 +stall=30 +seed=7 | tail -1 | grep -qx "BENCH PASS" || exit 1; \
+	    grep FIGURE $(UNIT_DIR)/softmax$$columns.log; \
+	done
+	verilator $(UNIT_FLAGS) --timescale 1ps/1ps --top-module kpn_periph_tb -Mdir $(UNIT_DIR)/periph -o periph_tb \
+	    $(UNIT_COMMON) $(PERIPH_FILES) > $(UNIT_DIR)/periph.build.log 2>&1
+	$(UNIT_DIR)/periph/periph_tb > $(UNIT_DIR)/periph.log 2>&1; tail -1 $(UNIT_DIR)/periph.log | grep -qx "BENCH PASS"
+	@echo "UNIT PASS"
+
+# ------------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ------------------------------------------------------------------------------
+# CI runs the function checks, the flow through placement with its
+# equivalence proof, the early sign-off on the placed DEF and the project's
+# own checks that need no routed layout.
+ci:
+	signoff run signoff/kpn.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_function
+	$(MAKE) unit
+	$(MAKE) reset-x
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	signoff run signoff/kpn.toml --early $(BUILD)/8_detail_place.def -j $(THREADS) --out build/signoff/ci_early
+	$(MAKE) equiv
+
+signoff: final views
+	signoff run signoff/kpn.toml -j $(THREADS) --out build/signoff/kpn
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/12_final.def
+	$(MAKE) vt-mix
+	$(MAKE) scan-shift
+	$(MAKE) reset-x
+	$(MAKE) unit
 
 clean:
 	rm -rf $(BUILD)

@@ -25,7 +25,7 @@ global_route \
 # Repair on routed estimates
 # ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement

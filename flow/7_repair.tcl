@@ -15,7 +15,7 @@ estimate_parasitics -placement
 # scan_en is held at 0 by case analysis, which hides its load from repair.
 # It is released here so that its net gets a buffer tree like any other.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------

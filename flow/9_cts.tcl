@@ -46,4 +46,20 @@ global_connect
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_stage 9_cts
+
+# ------------------------------------------------------------------------------
+# Shift mode hold
+# ------------------------------------------------------------------------------
+# The scan inputs have no hold check in func, where they carry no data, so
+# the paths from them to the first flop of each chain are padded under the
+# shift constraints. The margin covers the change from estimated to routed
+# wires. Later stages read the func constraints afresh.
+read_sdc -mode shift $::env(SDC_SHIFT_FILE)
+set_mode shift
+repair_timing -hold -hold_margin $shift_hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+report_worst_slack -min
+
 save_stage 9_cts

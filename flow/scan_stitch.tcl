@@ -110,7 +110,8 @@ lappend chains {*}[order_units [units_of [dict get $domains pclk]] 1]
 # ------------------------------------------------------------------------------
 # The last flop reaches scan_out through an AND with scan_mode, so that
 # scan_out stays low in functional operation.
-set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set gate_master   [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set report [open $build/reports/scan_chains.txt w]
 puts $report [format "%-6s %-6s %7s  %-40s %s" chain clock length first last]
 
@@ -121,7 +122,15 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
         set input [odb::dbNet_create $block "scan_in\[$index\]"]
         [$block findBTerm "scan_in\[$index\]"] connect $input
     }
-    set source $input
+
+    # Port buffer ahead of the first flop
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+    set source [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $source
+    lassign [centre_of [lindex $chain 0]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     foreach inst $chain {
         [$inst findITerm SI] connect $source
         set source [[$inst findITerm QN] getNet]
@@ -131,18 +140,25 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
         }
     }
 
-    set port [$block findBTerm "scan_out\[$index\]"]
-    set old  [$port getNet]
-    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
-    set out  [odb::dbNet_create $block "scan_out_gate_$index"]
+    # Gate and port buffer behind the last flop
+    set port   [$block findBTerm "scan_out\[$index\]"]
+    set old    [$port getNet]
+    set gate   [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    set gated  [odb::dbNet_create $block "scan_out_gated_$index"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    set out    [odb::dbNet_create $block "scan_out_driven_$index"]
     [$gate findITerm A] connect $source
     [$gate findITerm B] connect $scan_mode
-    [$gate findITerm Y] connect $out
+    [$gate findITerm Y] connect $gated
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $out
     $port disconnect
     $port connect $out
     lassign [centre_of [lindex $chain end]] x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
 
     # The tie cell that held the output low goes with its net.
     if {$old ne "NULL"} {

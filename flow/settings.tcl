@@ -58,3 +58,5 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_max_skew     30
 set setup_margin       0
 set hold_margin        25
+set shift_hold_margin  15
+set slew_margin        15
