@@ -60,8 +60,10 @@ set_keep_registers
 read_rtl -top kpn_top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# The clock gates are instances of the library cell and stay as written.
+# The clock gates and the reset bypass gates are instances of library cells
+# and stay as written.
 set_dont_touch [get_cells -hierarchical *u_icg]
+set_dont_touch [get_cells -hierarchical {*u_bypass *u_pin_inverter *u_mode_inverter}]
 
 synthesize -stages $out_folder/stages
 
