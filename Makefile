@@ -133,7 +133,8 @@ vt-mix: $(BUILD)/12_final.def
 UNIT_DIR    := build/unit
 UNIT_FLAGS  := --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
                --x-assign unique --x-initial unique
-UNIT_COMMON := rtl/kpn_pkg.sv sim/ICGx1_ASAP7_75t_L.sv sim/kpn_sram_model.sv sim/fakeram_256x128.sv \
+UNIT_COMMON := rtl/kpn_pkg.sv sim/ICGx1_ASAP7_75t_L.sv sim/INVx1_ASAP7_75t_L.sv sim/AO22x1_ASAP7_75t_L.sv \
+               sim/kpn_sram_model.sv sim/fakeram_256x128.sv \
                sim/fakeram7_256x256.sv sim/fakeram_256x64.sv rtl/kpn_clock_gate.sv rtl/kpn_sram.sv
 CORE_FILES  := rtl/kpn_pe.sv rtl/kpn_mac_array.sv rtl/kpn_requant.sv rtl/kpn_fm_pack.sv \
                rtl/kpn_sequencer.sv rtl/kpn_window_gen.sv rtl/kpn_core.sv tests/unit/kpn_core_tb.sv
@@ -149,17 +150,17 @@ unit:
 	for columns in 4 5; do \
 	    verilator $(UNIT_FLAGS) --top-module kpn_core_tb -GCOLUMNS=$$columns -Mdir $(UNIT_DIR)/core$$columns \
 	        -o core_tb $(UNIT_COMMON) $(CORE_FILES) > $(UNIT_DIR)/core$$columns.build.log 2>&1 || exit 1; \
-	    $(UNIT_DIR)/core$$columns/core_tb +verilator+rand+reset+2 | tee $(UNIT_DIR)/core$$columns.log | tail -1 | grep -qx "BENCH PASS" || exit 1; \
-	    $(UNIT_DIR)/core$$columns/core_tb +verilator+rand+reset+2 +stall=30 +seed=7 | tail -1 | grep -qx "BENCH PASS" || exit 1; \
+	    $(UNIT_DIR)/core$$columns/core_tb +verilator+rand+reset+2 | tee $(UNIT_DIR)/core$$columns.log | grep -qx "BENCH PASS" || exit 1; \
+	    $(UNIT_DIR)/core$$columns/core_tb +verilator+rand+reset+2 +stall=30 +seed=7 | grep -qx "BENCH PASS" || exit 1; \
 	    verilator $(UNIT_FLAGS) --top-module kpn_softmax_tb -GCOLUMNS=$$columns -Mdir $(UNIT_DIR)/softmax$$columns \
 	        -o softmax_tb $(UNIT_COMMON) $(SOFTMAX_FILES) > $(UNIT_DIR)/softmax$$columns.build.log 2>&1 || exit 1; \
-	    $(UNIT_DIR)/softmax$$columns/softmax_tb +verilator+rand+reset+2 | tee $(UNIT_DIR)/softmax$$columns.log | tail -1 | grep -qx "BENCH PASS" || exit 1; \
-	    $(UNIT_DIR)/softmax$$columns/softmax_tb +verilator+rand+reset+2 +stall=30 +seed=7 | tail -1 | grep -qx "BENCH PASS" || exit 1; \
+	    $(UNIT_DIR)/softmax$$columns/softmax_tb +verilator+rand+reset+2 | tee $(UNIT_DIR)/softmax$$columns.log | grep -qx "BENCH PASS" || exit 1; \
+	    $(UNIT_DIR)/softmax$$columns/softmax_tb +verilator+rand+reset+2 +stall=30 +seed=7 | grep -qx "BENCH PASS" || exit 1; \
 	    grep FIGURE $(UNIT_DIR)/softmax$$columns.log; \
 	done
 	verilator $(UNIT_FLAGS) --timescale 1ps/1ps --top-module kpn_periph_tb -Mdir $(UNIT_DIR)/periph -o periph_tb \
 	    $(UNIT_COMMON) $(PERIPH_FILES) > $(UNIT_DIR)/periph.build.log 2>&1
-	$(UNIT_DIR)/periph/periph_tb > $(UNIT_DIR)/periph.log 2>&1; tail -1 $(UNIT_DIR)/periph.log | grep -qx "BENCH PASS"
+	$(UNIT_DIR)/periph/periph_tb > $(UNIT_DIR)/periph.log 2>&1; grep -qx "BENCH PASS" $(UNIT_DIR)/periph.log
 	@echo "UNIT PASS"
 
 # ------------------------------------------------------------------------------

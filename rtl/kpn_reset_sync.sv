@@ -10,6 +10,8 @@ module kpn_reset_sync (
 
   logic stage1_q;
   logic stage2_q;
+  logic pin_reset;
+  logic functional;
 
   // Assertion is synchronized too, so the reset, the macro enables and the
   // port gating all change just after a clock edge.
@@ -18,7 +20,26 @@ module kpn_reset_sync (
     stage2_q <= stage1_q;
   end
 
-  // Scan test takes the reset straight from the pin
-  assign reset = scan_mode ? ~reset_n_pin : stage2_q;
+  // Scan bypass
+  // The bypass is built from kit cells, so that synthesis cannot fold the
+  // pin into later logic, where a redundant term would leave it a path to
+  // registers in functional mode.
+  INVx1_ASAP7_75t_L u_pin_inverter (
+    .A (reset_n_pin),
+    .Y (pin_reset)
+  );
+
+  INVx1_ASAP7_75t_L u_mode_inverter (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (pin_reset),
+    .B1 (functional),
+    .B2 (stage2_q),
+    .Y  (reset)
+  );
 
 endmodule

@@ -355,7 +355,9 @@ module kpn_window_gen #(
     for (int v = 0; v < 6; v++) begin
       fresh[v] = ib_rdata[win_buffer_q][20*v +: 12];
     end
-    stored = stored_q[win_data_row_q];
+    // Steps past row 4 read no kept pixels; the index is held in range so
+    // that no read falls outside the array.
+    stored = stored_q[(win_data_row_q < 3'd5) ? win_data_row_q : 3'd4];
     for (int v = 0; v < 6; v++) begin
       case (win_data_mode_q)
         2'd1:    assembled[v] = (v < 4) ? stored[v % 4]       : fresh[(v + 2) % 6];

@@ -49,6 +49,44 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan"
 
 # ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "presetn", "u_apb.*"]
+reason = "in shift mode the reset synchronizers are bypassed and every register only shifts, so no functional value crosses between the clocks"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "presetn"]
+reason = "each reset pin is sampled by a two-flop synchronizer in every domain that uses it, for assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_command.request_q", "u_apb.u_command.ack_q", "u_apb.u_frame_event.toggle_q", "u_apb.u_frame_event.seen_q", "u_apb.u_tile_count.request_q", "u_apb.u_tile_count.ack_q"]
+reason = "toggle request and acknowledge of the weight command, the frame-error event and the tile-count handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_command.held_write_q", "u_apb.u_command.held_addr_q", "u_apb.u_command.held_wdata_q"]
+to     = ["u_apb.u_command.cmd_write_q", "u_apb.u_command.cmd_addr_q", "u_apb.u_command.cmd_wdata_q"]
+reason = "the weight command is held in pclk until acknowledged and captured in clk on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_command.return_q"]
+to     = ["u_apb.u_command.read_word_q"]
+reason = "read-back data is held in clk until the next command and captured in pclk on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_tile_count.snapshot_q"]
+to     = ["u_apb.u_tile_count.value_q"]
+reason = "the tile-count snapshot is held in clk until acknowledged and captured in pclk on the synchronized request toggle"
+
+# ------------------------------------------------------------------------------
 # Faults that the project's own checks must catch
 # ------------------------------------------------------------------------------
 [[fault]]
