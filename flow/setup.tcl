@@ -60,10 +60,12 @@ proc save_stage {name} {
 proc setup_timing {} {
     read_sdc $::env(SDC_FILE)
 
+    # The repair's own slew estimate of INVx1 under a large load read 40 ps
+    # where sign-off read 405 ps at SS, so repair does not use it.
     set_dont_use {
         DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
         SDF*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* ICG*_ASAP7_75t_*
-        *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+        *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* INVx1_ASAP7_75t_*
     }
 
     source $::platform/setRC.tcl
