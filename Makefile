@@ -178,13 +178,18 @@ ci:
 	signoff run signoff/kpn.toml --early $(BUILD)/8_detail_place.def -j $(THREADS) --out build/signoff/ci_early
 	$(MAKE) equiv
 
+# Every check runs, and the target fails at the end if any of them failed.
+SIGNOFF_ARGS ?=
+
 signoff: final views
-	signoff run signoff/kpn.toml -j $(THREADS) --out build/signoff/kpn
-	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/12_final.def
-	$(MAKE) vt-mix
-	$(MAKE) scan-shift
-	$(MAKE) reset-x
-	$(MAKE) unit
+	status=0; \
+	signoff run signoff/kpn.toml -j $(THREADS) --out build/signoff/kpn $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/12_final.def || status=1; \
+	$(MAKE) vt-mix || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) unit || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

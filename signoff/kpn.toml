@@ -104,13 +104,13 @@ needs   = ["$build/12_final.def"]
 [[fault]]
 name    = "mirrored_weight_memory"
 build   = "python3 tests/faults/mirror_macro.py $build/12_final.def u_wm"
-command = "make check-floorplan CHECK_DEF=$build/12_final.def BUILD=$build"
+command = "make -o $build/12_final.def check-floorplan CHECK_DEF=$build/12_final.def BUILD=$build"
 says    = "u_wm pins face east"
 needs   = ["$build/12_final.def", "$build/synth/kpn_top.v"]
 
 [[fault]]
 name    = "looped_scan_flop"
 build   = "python3 tests/faults/loop_scan_flop.py $build/12_final.v"
-command = "make scan-shift BUILD=$build"
+command = "make -o $build/12_final.v -o $build/12_final.def scan-shift BUILD=$build"
 says    = "SCAN CHAINS FAIL"
 needs   = ["$build/12_final.v", "$build/12_final.def", "$build/reports/scan_chains.txt"]
