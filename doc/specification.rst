@@ -778,12 +778,16 @@ M2     horizontal   rails               followpin rails over the M1 rails
 M5     vertical     5.4 um pitch        straps over the logic and across the macros,
                                         which connect to the macros' M4 supply pins
 M6     horizontal   5.4 um pitch        straps
+M7     vertical     0.544 um, 21.6 um   straps under the M9 straps, joining M6 to M8
 M8     horizontal   1.6 um, 21.6 um     straps, power only
 M9     vertical     1.6 um, 21.6 um     straps, power only, and the block's supply
                                         pins
 =====  ===========  ==================  ============================================
 
-Via stacks join M6 to M8 through M7. Signals route on M2 to M7. The block's
+M6 and M8 run in the same direction, so narrow M7 straps cross both and carry
+the vias between them. A bare via stack from M6 to M8 left M7 pads wider than
+the layer's 640 nm limit and V6 cuts closer than 45 nm. The M7 straps take
+about 5% of the layer's tracks. Signals route on M2 to M7. The block's
 supply pins are its M9 straps, which run from the south edge to the north edge.
 
 Static IR drop must stay within 2.5% on each rail, which is 15.75 mV at the
