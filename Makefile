@@ -18,7 +18,7 @@ SDC_SHIFT := constraints/kpn_shift.sdc
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) $(wildcard tools/hooks/*.tcl)
 
 .PHONY: all synth floorplan place cts route final views signoff check-floorplan clean FORCE \
-        ci bench unit vt-mix early
+        ci bench unit vt-mix clock-report early
 all: final
 
 include tools/tools.mk
@@ -126,6 +126,16 @@ check-floorplan: $(CHECK_DEF) $(SYNTH_DIR)/kpn_top.v
 vt-mix: $(BUILD)/12_final.def
 	python3 scripts/check_vt_mix.py $(BUILD)/12_final.def
 
+# Insertion delay and skew of both clocks at the slow and the fast corner
+clock-report: $(BUILD)/12_final.def
+	@mkdir -p $(BUILD)/reports
+	for corner in SS FF; do \
+	    env DEF=$(BUILD)/12_final.def SPEF=$(BUILD)/12_final.spef SDC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	        CORNER=$$corner openroad -no_splash -exit scripts/clock_report.tcl > $(BUILD)/reports/clock_$$corner.log 2>&1; \
+	    grep -E "^(clk|pclk) |CLOCK" $(BUILD)/reports/clock_$$corner.log; \
+	    grep -qx "CLOCK PASS" $(BUILD)/reports/clock_$$corner.log || exit 1; \
+	done
+
 # ------------------------------------------------------------------------------
 # Unit benches
 # ------------------------------------------------------------------------------
@@ -186,6 +196,7 @@ signoff: final views
 	signoff run signoff/kpn.toml -j $(THREADS) --out build/signoff/kpn $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/12_final.def || status=1; \
 	$(MAKE) vt-mix || status=1; \
+	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) unit || status=1; \

@@ -135,10 +135,10 @@ The layout flow takes a flat netlist, whose figures at C = 4 are given below.
 ===========================  ==============
 Figure                       Value
 ===========================  ==============
-Cells                        54,688
+Cells                        55,907
 Flip-flops                   9,526
 Clock gates                  124
-Standard-cell area           7,956 um2
+Standard-cell area           8,030 um2
 Macro area                   9,097 um2
 ===========================  ==============
 
@@ -699,20 +699,20 @@ Their read data is observed through the wrappers' hold registers, which are.
 The outline is a rectangle, long from west to east, sized for 54% utilization
 of (cells + macros) over the core area with an aspect ratio of 1.6. The
 floorplan takes the cell area from the placement footprints of the netlist's
-cells, 8,110 um2, which are slightly larger than the library areas of section
+cells, 8,184 um2, which are slightly larger than the library areas of section
 3.2, and adds the 9,097 um2 of the macros. It then rounds the core to whole
 sites and to rows in steps of eight. The outline at COLUMNS = 4 is given below.
 
 =========================  ==================
 Quantity                   Value
 =========================  ==================
-Core width x height        225.77 x 140.40 um
-Core area                  31,699 um2
-Aspect ratio               1.608
-Utilization at the start   54.3%
+Core width x height        226.26 x 140.40 um
+Core area                  31,767 um2
+Aspect ratio               1.612
+Utilization at the start   54.4%
 Core margin                2.16 um
-Die width x height         230.09 x 144.72 um
-Die area                   33,299 um2
+Die width x height         230.58 x 144.72 um
+Die area                   33,370 um2
 Memory row height          84.00 um
 Logic band height          56.40 um
 =========================  ==================
@@ -730,10 +730,10 @@ are given below, measured from the west core edge.
 Instance  Orientation  Pins facing  x range (um)      Beside it
 ========  ===========  ===========  ================  ================================
 u_ib0     MY           east         0.00 to 16.72     west core edge, 24 um channel
-u_ib1     R0           west         40.72 to 57.44    24 um channel, 7.2 um gap
-u_fm0     MY           east         64.64 to 97.89    7.2 um gap, 30 um channel
-u_fm1     R0           west         127.87 to 161.12  30 um channel, 13 um channel
-u_wm      R0           west         174.15 to 190.87  13 um channel, 34.9 um of rows
+u_ib1     R0           west         40.72 to 57.44    24 um channel, 7.4 um gap
+u_fm0     MY           east         64.85 to 98.10    7.4 um gap, 30 um channel
+u_fm1     R0           west         128.14 to 161.39  30 um channel, 13 um channel
+u_wm      R0           west         174.37 to 191.09  13 um channel, 35.2 um of rows
 ========  ===========  ===========  ================  ================================
 
 The input-buffer channel serves 2 x 267 signal pins, the feature-map channel 2
@@ -822,19 +822,21 @@ sinks, as the run record "04 Memory clock connection" shows. pclk has its own
 small tree at the south for the APB registers and the APB side of the
 crossings.
 
-The clock latencies measured after the tree at SS are given below. The clk
-figures give a skew of about 147 ps over all registers.
+The tree must keep the insertion delay and the skew of each clock over its
+registers within the budgets below. They leave the port budgets' reference
+register near every register of the clock and keep hold repair small. The
+project's clock report reads the routed layout with extracted wires at both
+corners and fails outside them. The measured figures are those of the routed
+layout of the sign-off run.
 
-=====  ====================
-Clock  Latency at SS (ps)
-=====  ====================
-clk    123 to 270
-pclk   84 to 173
-=====  ====================
-
-The tree is balanced for timing, not for the least skew. The registers on port
-paths are held near the mean arrival by sign-off's clock check, since the port
-budgets count from it.
+=====  ======  =====================  ================  ===================  ==============
+Clock  Corner  Insertion budget (ps)  Skew budget (ps)  Insertion (ps)       Skew (ps)
+=====  ======  =====================  ================  ===================  ==============
+clk    SS      300                    60                223 to 250           27
+pclk   SS      250                    60                159 to 166           8
+clk    FF      200                    50                126 to 151           25
+pclk   FF      150                    50                93 to 100            7
+=====  ======  =====================  ================  ===================  ==============
 
 The stall net and the eight row-broadcast nets of the array are the block's
 high-fanout nets. The stall starts in the output stage at the east end of the
@@ -936,6 +938,8 @@ Floorplan and scan check            utilization, keep-outs, pin edges, macro
                                     orientation, chains and routing layers of
                                     the placed design and the flow settings
 Vt mix check                        SLVT share of cells at most 25%
+Clock report                        insertion delay and skew of both clocks at
+                                    SS and FF within the budgets of section 13
 ==================================  ===========================================
 
 14.4 Sign-off
@@ -953,17 +957,15 @@ sign-off on the placed design, and the equivalence of that netlist with the
 RTL. A full build from a clean checkout to GDS runs the whole sign-off and the
 project's own scripts.
 
-The timing of the routed layout on extracted wires is given below, at SS with
-5% OCV and 30 ps setup uncertainty and at FF for hold. The run record "06
-Extracted wires in the timer" gives the first such figures.
+The figures of record come from the sign-off run named in the README and in
+the run record "07 First whole sign-off". The timing of that routed layout on
+extracted wires is given below, at SS with 5% OCV and 30 ps setup uncertainty,
+and at FF with 10 ps hold uncertainty.
 
-==================  ======  ====================
-Figure              Corner  Value
-==================  ======  ====================
-Setup WNS           SS      about +22 to +28 ps
-Setup TNS           SS      0
-Hold WNS            FF      about +25 ps
-==================  ======  ====================
-
-The run of the sign-off command gives the figures of record. Tools of the kpn
-flow, section 2, names that command in its table of steps.
+==================  ======  ==========  ==========
+Figure              Corner  func        shift
+==================  ======  ==========  ==========
+Setup WNS           SS      +16.8 ps    +3,810 ps
+Hold WNS            SS      +47.2 ps    +25.3 ps
+Hold WNS            FF      +24.0 ps    +3.2 ps
+==================  ======  ==========  ==========

@@ -114,3 +114,10 @@ build   = "python3 tests/faults/loop_scan_flop.py $build/12_final.v"
 command = "make -o $build/12_final.v -o $build/12_final.def scan-shift BUILD=$build"
 says    = "SCAN CHAINS FAIL"
 needs   = ["$build/12_final.v", "$build/12_final.def", "$build/reports/scan_chains.txt"]
+
+[[fault]]
+name    = "weak_clock_buffers"
+build   = "sed -i 's/BUFx12f_ASAP7_75t_L /BUFx2_ASAP7_75t_L /g' $build/12_final.def"
+command = "make -o $build/12_final.def clock-report BUILD=$build"
+says    = "CLOCK FAIL"
+needs   = ["$build/12_final.def", "$build/12_final.spef"]
