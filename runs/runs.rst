@@ -17,10 +17,16 @@ Run   Record                      Stage         WNS (ps)   TNS (ps)  Hold (ps)  
 04    04_memory_clock.rst         GDS           +25.4      0         +15.9      1           0           18,928
 05    05_port_hold.rst            placement     +7.7       0         -5.1       n/a         n/a         18,262
 06    06_extraction.rst           GDS           +22.7      0         +25.0      2           0           19,224
+07a   07_signoff.rst              sign-off      n/a        n/a       -55.5      2           n/a         19,224
+07b   07_signoff.rst              sign-off      +35.7      0         +0.4       2           2 rules     19,127
+07c   07_signoff.rst              sign-off      +16.8      0         +3.2       2           0           19,299
 ====  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
 
-Runs 01 to 03 had the five-column RTL and runs 04 to 06 the four-column
-RTL. For runs 03 and 04 the routed figures are those of the post-route
+Runs 01 to 03 had the five-column RTL and runs 04 to 07 the four-column
+RTL. The figures of runs 07a to 07c are the sign-off command's own, worst over
+both modes, with hold over all corners, and the DRC count is that of the
+kit's deck beyond the rules that stock blocks break. Run 07a was stopped
+before it wrote its report, so only its failing items were read. For runs 03 and 04 the routed figures are those of the post-route
 repair on its own extraction, since their final reports lacked the wire
 parasitics (run 06). Overflow counts the tracks over capacity after global
 routing, and the DRC count is the router's own check. Area figures marked

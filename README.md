@@ -14,13 +14,48 @@ five SRAM macros, closed at 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV.
 ## Targets and results
 
 The figures below come from the sign-off run recorded in
-`runs/07_signoff.rst` (@RUN_COMMIT@). Setup is at SS with 30 ps of
+`runs/07_signoff.rst` (commit 7582944, `make signoff` in `build/signoff/kpn`). Setup is at SS with 30 ps of
 uncertainty and 5% derates, hold at FF and SS with 10 ps. Figures that rest on
 the SRAMs' typical-only timing and power views are estimates.
 
-@TARGETS_TABLE@
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +16.8 ps, TNS 0 (func, SS) | sign-off slack |
+| Hold | met at FF, 10 ps uncertainty | +24.0 ps func, +3.2 ps shift (FF); +47.2 ps func (SS) | sign-off slack |
+| APB clock | 100 MHz, asynchronous to clk | met; 787 crossings, all listed and checked | sign-off slack, crossings |
+| Port budgets | s_axis 400 ps, m_axis 450 ps, APB 5 ns, shift 5 ns | applied from the mean clock arrival; port skew 13 ps | sign-off sdc, clocks |
+| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF | sign-off slack |
+| Full scan, clock gating | every flop scanned, clock gates throughout | 9,526 flops in 8 chains, 124 clock gates; shift through every chain passes | scan shift simulation, floorplan and scan check |
+| Outline | 1.6:1, long west to east, 54% starting utilization | core 226.26 x 140.40 um (1.612), 54.4%; die 230.58 x 144.72 um | floorplan check, sign-off placement |
+| Layers | signals to M7, M8 and M9 for power | signal wiring on M2 to M7 | sign-off routing, floorplan check |
+| Static IR drop | within 2.5% per rail | 1.01% (6.35 mV), estimate | sign-off ir |
+| Vt mix | SLVT at most 25% of cells | SLVT 8.8%, LVT 19.1%, RVT 72.1% | Vt mix check |
+| Throughput | 20/C cycles per pixel at an accepted C (4 to 6) | 5,120 cycles per tile at C = 4, so 20.0; 200 Mpix/s (4K24) | bench workload, sign-off goals |
+| Constant output start | the same for all tiles and gains | 1,578 cycles after the last input beat, spread 0 | bench paced, sign-off goals |
+| Logit to output | at most 22 cycles | 21 (20 to the kernel-apply register, 1 in the output stage) | softmax unit bench |
+| Backpressure | no beat lost or repeated, bit-exact | passes on two random seeds and a downstream that waits for tvalid | bench backpressure, lazy_ready |
+| Stall path | one cycle, no multicycle exception | met with no exception on it | sign-off slack, exceptions |
+| Size | about 50,000 cells (estimate) | 55,907 cells after synthesis, 8,030 um2 of cells | sign-off size |
+| Power | no target | 31.3 mW on the workload, 23.2 mW of it in the macros, estimate | sign-off power |
+| Clock tree | budgets of the specification | clk insertion 223 to 250 ps, skew 27 ps (SS) | clock report |
 
-@STATUS@
+The block is signed off: the run of `make signoff` on commit 7582944 ended
+with SIGNOFF PASS, and every check of the project's own passed on the same
+build. Coverage is 99.7% of lines and 98.5% of branches. The mutation check
+caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The
+one survivor adds input-buffer reads whose rows the kernel apply never uses,
+and no test at the ports has been found that shows it.
+
+## RTL freeze
+
+The RTL was frozen at commit 92ac593, with COLUMNS = 4 and 55,907 cells
+(8,030 um2 of standard cells and 9,097 um2 of macros) after synthesis. The
+floorplan divides the placement footprint of the cells (8,184 um2) and the
+macros by 0.54, which gives 32,002 um2. The height is the square root of that
+area over 1.6, 141.4 um, and the width is 1.6 times the height. Rounding the height to 520 rows and the width to whole sites gives a
+core of 226.26 x 140.40 um (31,767 um2) and, with a 2.16 um margin, a die of
+230.58 x 144.72 um (33,370 um2). Later RTL changes need a reason from a report,
+a review or a failing test.
 
 ## Documents
 
@@ -45,9 +80,9 @@ placed DEF and the equivalence proof of the placed netlist against the RTL.
 hand-off views (GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC by mode
 under `build/kpn/views`), runs the whole sign-off and then the project's own
 checks: floorplan and scan, Vt mix, scan shift through every chain, four-state
-reset simulation and the unit benches with the logit-to-output latency.
-`make model` is not needed: the vectors in `tests/cases` are committed with
-their generator, `model/gen_cases.py`.
+reset simulation, the clock report and the unit benches with the
+logit-to-output latency. The vectors in `tests/cases` are committed with their
+generators in `model/`.
 
 `build/` is meant to be a link to a scratch folder. Every stage is redone when
 the content of its inputs changes.
