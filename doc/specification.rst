@@ -969,3 +969,25 @@ Setup WNS           SS      +16.8 ps    +3,810 ps
 Hold WNS            SS      +47.2 ps    +25.3 ps
 Hold WNS            FF      +24.0 ps    +3.2 ps
 ==================  ======  ==========  ==========
+
+15 RTL freeze
+=============
+
+The RTL is frozen at the commit named in the README, with COLUMNS = 4. The
+figures that fixed the outline at the freeze are given below. A later RTL
+change needs a reason from a report, a review or a failing test.
+
+==============================  ==========================
+Figure                          Value
+==============================  ==========================
+Cells after synthesis           55,907
+Standard-cell area              8,030 um2 (footprints 8,184 um2)
+Macro area                      9,097 um2
+Core at 54% and 1.6:1           226.26 x 140.40 um, 31,767 um2
+Die                             230.58 x 144.72 um, 33,370 um2
+==============================  ==========================
+
+The core area is (8,184 + 9,097) / 0.54 = 32,002 um2. Its height is the square
+root of that area over 1.6, 141.4 um, rounded to 520 rows of 0.27 um, and its
+width 1.6 times the unrounded height, rounded to whole sites. The die adds a
+margin of 2.16 um on every side.
