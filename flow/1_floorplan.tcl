@@ -1,5 +1,5 @@
 # ==============================================================================
-# 1_floorplan.tcl : outline, rows and tracks from the netlist area
+# 1_floorplan.tcl : frozen outline, rows and tracks
 # ==============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -11,8 +11,29 @@ link_design kpn_top
 setup_timing
 
 # ------------------------------------------------------------------------------
-# Core size
+# Frozen outline
 # ------------------------------------------------------------------------------
+foreach lib [[ord::get_db] getLibs] {
+    if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
+}
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set rows       [expr {int(round($core_height / $row_height))}]
+set sites      [expr {int(round($core_width / $site_width))}]
+
+# The north edge must stay on the M4 track grid, so that memories flush with
+# it have their pins on track, which needs rows in steps of eight.
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+    error "core $core_width x $core_height um is not a whole number of sites and rows"
+}
+if {$rows % 8} {
+    error "core of $rows rows is not a multiple of eight rows"
+}
+
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+# Starting utilization of this netlist inside the frozen outline
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -24,25 +45,6 @@ foreach inst [[ord::get_db_block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width  [expr {$core_height * $aspect_ratio}]
-
-# Whole sites, and rows in steps of eight, which puts the core's north edge
-# on the M4 track grid so that memories flush with it have their pins on track.
-foreach lib [[ord::get_db] getLibs] {
-    if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
-}
-set row_height  [ord::dbu_to_microns [$site getHeight]]
-set site_width  [ord::dbu_to_microns [$site getWidth]]
-set rows        [expr {8 * int(round($core_height / $row_height / 8))}]
-set sites       [expr {int(round($core_width / $site_width))}]
-set core_height [expr {$rows * $row_height}]
-set core_width  [expr {$sites * $site_width}]
-
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
 
 puts [format "Floorplan cells       %10.1f um2" $cell_area]
 puts [format "Floorplan macros      %10.1f um2" $macro_area]

@@ -5,8 +5,10 @@
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-set utilization        0.54
-set aspect_ratio       1.6
+# The outline is frozen with the RTL. It was sized for 54% utilization at an
+# aspect ratio of 1.6 and is now an input, whatever the netlist's area.
+set core_width         226.26
+set core_height        140.40
 set core_margin        2.16
 set tap_distance       25
 

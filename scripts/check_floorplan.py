@@ -181,19 +181,25 @@ def core_box(design):
 def check_outline(report, design, masters, settings, netlist, core):
     left, bottom, right, top = core
     width, height = right - left, top - bottom
-    aspect = float(settings["aspect_ratio"])
-    report.expect(abs(width / height - aspect) <= 0.02,
-                  f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}",
-                  f"core aspect {width / height:.3f}, target {aspect}")
+    frozen_width = float(settings["core_width"])
+    frozen_height = float(settings["core_height"])
+    margin = float(settings["core_margin"])
+    report.expect(abs(width - frozen_width) < 0.001 and abs(height - frozen_height) < 0.001,
+                  f"core {width:.2f} x {height:.2f} um, the frozen outline",
+                  f"core {width:.2f} x {height:.2f} um, frozen {frozen_width:.2f} x {frozen_height:.2f} um")
+    die_left, die_bottom, die_right, die_top = design["die"]
+    wanted = (left - margin, bottom - margin, right + margin, top + margin)
+    report.expect(all(abs(a - b) < 0.001 for a, b in zip(design["die"], wanted)) and
+                  abs(die_left) < 0.001 and abs(die_bottom) < 0.001,
+                  f"die {die_right - die_left:.2f} x {die_top - die_bottom:.2f} um with a {margin} um margin",
+                  f"die ({die_left}, {die_bottom}) to ({die_right}, {die_top}), wanted the core with a "
+                  f"{margin} um margin from the origin")
     report.expect(width > height, "long edge runs west to east", "core is taller than wide")
 
     macro_area = sum(masters[master]["size"][0] * masters[master]["size"][1] for master, _ in MACROS.values())
     if netlist:
         start = (netlist_area(netlist, masters) + macro_area) / (width * height)
-        target = float(settings["utilization"])
-        report.expect(abs(start - target) <= 0.01,
-                      f"starting utilization {100 * start:.1f} % of the synthesized netlist",
-                      f"starting utilization {100 * start:.1f} %, target {100 * target:.0f} %")
+        print(f"INFO  starting utilization {100 * start:.1f} % of the synthesized netlist in the frozen outline")
     placed = 0.0
     for component in design["components"].values():
         master = masters.get(component["master"])

@@ -109,6 +109,13 @@ says    = "u_wm pins face east"
 needs   = ["$build/12_final.def", "$build/synth/kpn_top.v"]
 
 [[fault]]
+name    = "outline_off_freeze"
+build   = "sed -i 's/^set core_width .*/set core_width 237.06/' flow/settings.tcl"
+command = "make -o $build/12_final.def check-floorplan CHECK_DEF=$build/12_final.def BUILD=$build"
+says    = "frozen 237.06 x 140.40 um"
+needs   = ["$build/12_final.def", "$build/synth/kpn_top.v"]
+
+[[fault]]
 name    = "looped_scan_flop"
 build   = "python3 tests/faults/loop_scan_flop.py $build/12_final.v"
 command = "make -o $build/12_final.v -o $build/12_final.def scan-shift BUILD=$build"
