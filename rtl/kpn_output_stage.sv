@@ -80,6 +80,12 @@ module kpn_output_stage (
     tail_q <= {out_last, out_data};
   end
 
+  // Entry check
+  // Pairs come at least ceil(25/C) cycles apart, so the stall on ready_q
+  // always stops the next pair while a beat waits.
+  no_pair_while_waiting : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(push && occupied && !pop));
+
   assign m_axis_tdata = head_q[23:0];
   assign m_axis_tlast = head_q[24];
   assign tile_done    = tile_done_q;
