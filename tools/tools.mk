@@ -8,6 +8,16 @@
 GATESYN   ?= gatesyn
 LAYPNR    ?= laypnr
 EQCHECK   ?= eqcheck
+POPPY     ?= poppy
+
+# A missing tool stops the build before any step runs.
+check-tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools found: $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)"
+
+.PHONY: check-tools
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -74,7 +84,6 @@ EQUIV_LIB_FILES = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211
 # ------------------------------------------------------------------------------
 # The simulator runs the RTL in four states from power-up, and the bench
 # fails if a control output is unknown once each reset has been applied.
-POPPY       ?= poppy
 RESET_X_DIR := build/reset_x
 
 reset-x:
