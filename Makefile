@@ -144,7 +144,7 @@ UNIT_DIR    := build/unit
 UNIT_FLAGS  := --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
                --x-assign unique --x-initial unique
 UNIT_COMMON := rtl/kpn_pkg.sv sim/ICGx1_ASAP7_75t_L.sv sim/INVx1_ASAP7_75t_L.sv sim/AO22x1_ASAP7_75t_L.sv \
-               sim/kpn_sram_model.sv sim/fakeram_256x128.sv \
+               sim/kpn_read_probe.sv sim/kpn_sram_model.sv sim/fakeram_256x128.sv \
                sim/fakeram7_256x256.sv sim/fakeram_256x64.sv rtl/kpn_clock_gate.sv rtl/kpn_sram.sv
 CORE_FILES  := rtl/kpn_pe.sv rtl/kpn_mac_array.sv rtl/kpn_requant.sv rtl/kpn_fm_pack.sv \
                rtl/kpn_sequencer.sv rtl/kpn_window_gen.sv rtl/kpn_core.sv tests/unit/kpn_core_tb.sv

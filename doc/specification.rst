@@ -342,6 +342,24 @@ Total                                                     5,120   4,096
 Cycles are counted without stalls. The next tile's phase A may start in the
 cycle after the last phase-C input of the previous tile.
 
+Each tile reads its input buffer exactly 3,136 times, at every C, as shown
+below. A read is one cycle with the macro enabled and write enable low.
+
+=====  =================================================  =====
+Phase  Reads                                              Count
+=====  =================================================  =====
+A      18 words for each of the 32 output rows: 4 of the  576
+       centre row and 5 each of the rows two above and
+       two below for the L1 taps, and 4 read ahead for
+       the next row
+C      one word of each of the 5 window rows for each of  2,560
+       the 512 pairs, in the first 5 of the pair's
+       ceil(25/C) cycles
+Total                                                     3,136
+=====  =================================================  =====
+
+No read is issued in a stalled cycle or in a pair's cycles after the fifth.
+
 6.2 Cycles per pixel and the choice of C
 ----------------------------------------
 
@@ -880,8 +898,12 @@ extremes.
 The self-checking testbench is written from this specification and the
 Basilisk-KPN interface specification, independently of the RTL. It compares
 every output beat with the model and asserts that no handshake completes while
-a reset holds its port. It reads C from HWCFG over APB. It has eleven runs,
-listed below, with backpressure run at seeds 1 and 2.
+a reset holds its port. It reads C from HWCFG over APB. In every run it
+counts the input-buffer reads of each tile against the number in section 6.1,
+through a probe in the project's simulation model of the input-buffer macro,
+so the count works on netlists as well. A tile cut short by a core reset is
+left out, and the tiles counted must equal the tiles that left the block. The
+bench has eleven runs, listed below, with backpressure run at seeds 1 and 2.
 
 =============  =================================================================
 Run            Covers
@@ -916,8 +938,9 @@ core           bit-exact logits and window rows, tile timing, at C = 4 and
 softmax        bit-exact output of the softmax and kernel apply, and the
                latency from the last logit to the kernel apply's output
                register, which fails above 21 cycles
-periphery      framing, the skid buffer, APB, the crossings, and each reset
-               swept over the phases of a transfer
+periphery      framing, the output register under random and long stalls with
+               pairs at least 5 cycles apart, APB, the crossings, and each
+               reset swept over the phases of a transfer
 =============  =================================================================
 
 14.3 Own scripts

@@ -29,7 +29,7 @@ sdc  = ["constraints/kpn_shift.sdc"]
 # ------------------------------------------------------------------------------
 [[macro]]
 name  = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv", "sim/kpn_sram_model.sv"]
+model = ["sim/fakeram_256x128.sv", "sim/kpn_sram_model.sv", "sim/kpn_read_probe.sv"]
 
 [[macro]]
 name  = "fakeram7_256x256"

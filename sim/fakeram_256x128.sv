@@ -12,4 +12,13 @@ module fakeram_256x128 (
 
   kpn_sram_model #(.BITS(128)) u_model (.*);
 
+  // Access counts for the testbench
+  int probe_port;
+
+  initial probe_port = kpn_read_probe::attach();
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) kpn_read_probe::access(probe_port, we_in !== 1'b0);
+  end
+
 endmodule
