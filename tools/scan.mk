@@ -46,7 +46,7 @@ $(SCAN_DIR)/chains.f: $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_MODELS) scripts/scan
 # ------------------------------------------------------------------------------
 # Shift simulation
 # ------------------------------------------------------------------------------
-SCAN_SOURCES := tests/scan/kpn_scan_tb.sv sim/kpn_sram_model.sv sim/fakeram_256x128.sv \
+SCAN_SOURCES := tests/scan/kpn_scan_tb.sv sim/kpn_read_probe.sv sim/kpn_sram_model.sv sim/fakeram_256x128.sv \
                 sim/fakeram7_256x256.sv sim/fakeram_256x64.sv
 
 scan-shift: $(SCAN_DIR)/chains.f $(SCAN_NETLIST) $(SCAN_MODELS) $(SCAN_SOURCES)
