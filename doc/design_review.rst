@@ -19,10 +19,10 @@ The findings, their severity, the fix and the covering test are listed below.
 ====  ==============================================  ========  ==================================================  ===================================================
 ID    Failing case                                    Severity  Fix                                                 Covered by
 ====  ==============================================  ========  ==================================================  ===================================================
-R1    A downstream that raises tready only while      high      The stall is the registered ready low while the     Bench run lazy_ready, bit-exact and without hang
-      tvalid is high never gets a beat, because a               output stage holds a beat. Both terms are flops.
-      stall on the registered ready alone freezes
-      the block from reset on
+R1    A downstream that raises tready only while      high      The stall is the registered ready low while the     Bench run lazy_ready, bit-exact and without hang,
+      tvalid is high never gets a beat, because a               output stage holds a beat. Both terms are flops.    and the output stage's assertion in every run
+      stall on the registered ready alone freezes               The stage holds one beat, since pairs come at
+      the block from reset on                                   least ceil(25/C) cycles apart (section 3)
 R2    A core reset under backpressure clears no       high      An active reset opens every clock gate and          Bench run core_reset with m_axis_tready held low
       gated register, and stale pairs leave after               overrides the stall and every hold. Macro enables   through the reset, and the four-state reset
       the reset                                                 stay off                                            simulation
@@ -68,3 +68,47 @@ synchronizer, so a port may still complete a handshake on the first two edges
 after its reset pin falls. That beat belongs to a tile that the reset drops,
 and the R5 assertions count from the third edge. S1 replaces the plan's rule
 that the loader keeps counting 648 beats after a framing error.
+
+3 Review of the one-entry output stage
+======================================
+
+After the RTL freeze the output stage was reduced from a two-entry skid buffer
+to one entry, because its second entry could never be filled. The changed
+stage was reviewed from the specification and the stage alone, against R1, R2,
+R5 and S2 and the stall rules of the specification, section 8. The cases were
+worked cycle by cycle in simulation of the stage and in bounded proofs of 60
+cycles with the clock gate modelled as a latch, with pairs 2, 5, 6 and 7 cycles
+apart and tready and the reset left free.
+
+No functional fault was found. The cases below were worked.
+
+=================================================  =========================================================
+Case                                               Result
+=================================================  =========================================================
+tready toggling every cycle, pairs 5 apart         each beat waits, stalls one cycle, leaves; no loss
+tready falling as a pair arrives, rising as the    the beat leaves in the stalled cycle, the pipeline
+stall begins                                       restarts one cycle later
+Downstream that raises tready only with tvalid     no deadlock; one stall cycle for each beat
+Core reset with a beat held under backpressure     tvalid low from the reset, the beat is dropped, the next
+                                                   beat after the reset is a new one
+At most one pair after tready falls                proved over the bounded runs
+Beats in order, none lost or repeated, tlast and   proved over the bounded runs at pair spacings of 2 to 7
+tile_done with their beat, data stable while held
+Assertion at spacings 5 to 7, free and lazy        never fires
+tready
+Pairs one cycle apart                              the assertion fires and a beat is lost, in the stage
+                                                   alone and in the bench on a broken copy of the kernel
+                                                   apply (run record 08)
+Scan                                               the beat gate is open in shift; capture uses the
+                                                   functional enable
+=================================================  =========================================================
+
+Two statements of the specification did not match the design exactly and were
+reworded, with no RTL change. If rst_n changes within the setup window of the
+first edge, the reset, and so the end of handshakes, can come one edge later
+than section 9.3 said. Section 9.3 also said that a reset opens every clock
+gate, while the beat register's gate follows only the push, which needs no
+reset because the full flag is cleared. The review noted that one entry needs
+pairs only two cycles apart, so the specification's spacing of at least five
+leaves margin.
+

@@ -307,11 +307,13 @@ input beat, whatever the gain settings.
 ----------------
 
 m_axis_tvalid, m_axis_tdata and m_axis_tlast hold until the beat is accepted.
-m_axis_tready is registered inside the block. While that registered copy is
-low and the output holds a beat, the whole block stalls. During a stall no
-input beat is accepted, the array and every pipeline hold their state, and no
-result is lost or repeated. A downstream may wait for m_axis_tvalid before it
-raises m_axis_tready.
+The output holds one beat at a time. m_axis_tready is registered inside the
+block. While that registered copy is low and the output holds a beat, the whole
+block stalls. During a stall no input beat is accepted, the array and every
+pipeline hold their state, and no result is lost or repeated. A downstream may
+wait for m_axis_tvalid before it raises m_axis_tready. Such a downstream costs
+one stall cycle for each beat, so the sustained rate and the constant output
+start hold only while m_axis_tready is held high.
 
 6.4 Framing errors
 ------------------
@@ -352,8 +354,10 @@ presetn    returns the APB registers to their reset values, holds pready low, an
 =========  ========================================================================
 
 No handshake completes on a port from the third rising edge of its clock after
-its reset pin falls through the second rising edge after the pin rises. A
-beat accepted on the first two edges belongs to a tile that the reset drops.
+its reset pin falls through the second rising edge after the pin rises. If the
+pin changes within the setup window of the first edge, each count may be one
+edge later. A beat accepted before the reset takes effect belongs to a tile
+that the reset drops.
 An APB transfer that starts while pready is held low is extended until pready
 rises. While the core is in reset, STATUS.CORE_RESET is high and weight
 commands end with pslverr.

@@ -117,7 +117,7 @@ Softmax             two lanes, max, exponent, sum, reciprocal, taps
 Kernel apply        two lanes, 25 products and sum, round, clamp
 Tile sequencer      phase schedule, addresses, weight loads, stall
                     distribution
-Output stage        pairs into beats, two-entry skid buffer, m_axis
+Output stage        pairs into beats, one-entry output register, m_axis
 APB registers       register file, weight-memory commands, status,
                     interrupt, clock-domain crossings
 Memory wrappers     read-data hold registers and pin mapping, five macros
@@ -505,15 +505,17 @@ the output stage and m_axis_tvalid rises. A downstream that waits for tvalid
 before it raises tready therefore always sees tvalid. A stall on ready_q alone
 would freeze an empty block after reset with tvalid low forever.
 
-The output stage alone uses the live m_axis_tready, for the AXI handshake. In
-the cycle in which tready falls, ready_q is still high, so the stall begins one
-cycle later and at most one more pair can reach the output stage. The
-two-entry skid buffer would hold that pair beside the waiting beat. Such a pair
-comes only if pairs are one cycle apart. They are ceil(25/C) cycles apart, 7 at
-C = 4, so the second entry is never used. It is kept so that the stall on
-ready_q stays correct if the beat spacing ever falls to one cycle. When tready
-rises, beats leave from the buffer at once and the pipeline
-restarts one cycle later.
+The output stage alone uses the live m_axis_tready, for the AXI handshake. It
+holds one beat. Because the stall follows tready one cycle late, a pair that
+arrives in the cycle right after a beat has entered could find that beat still
+waiting with no stall yet. Any later pair finds either the stage emptied by a
+handshake or the block stalled, since a beat still waiting after a cycle in
+which it could not leave means that ready_q is low. Pairs are ceil(25/C) cycles
+apart, 7 at C = 4 and at least 5 at every accepted C (4 to 6), so one entry is
+enough. An assertion in the output stage checks in every simulation that no
+pair arrives while a beat waits that does not leave in the same cycle. When
+tready rises, the waiting beat leaves at once and the pipeline restarts one
+cycle later.
 
 8.3 What a stall holds
 ----------------------
@@ -610,12 +612,15 @@ edge.
 A reset takes effect at the second rising edge of its clock after the pin falls
 and ends at the second rising edge after the pin rises. No handshake completes
 on a port from the third edge after the pin falls through the second edge after
-it rises. A beat accepted on the first two edges belongs to a tile that the
-reset drops.
+it rises. If the pin changes within the setup window of the first edge, each
+count may be one edge later, as section 9.5 states. A beat accepted before the
+reset takes effect belongs to a tile that the reset drops.
 
-While a domain's reset is active it opens every clock gate and overrides the
-stall and every hold enable in that domain, so the reset reaches every register
-even under backpressure. The macro enables stay off, so the macros keep their
+While a domain's reset is active it opens every clock gate in front of a
+register with a reset, and it overrides the stall and every hold enable in that
+domain, so the reset reaches every such register even under backpressure.
+Registers without a reset, such as the output stage's beat register, hold data
+that no valid flag marks after the reset. The macro enables stay off, so the macros keep their
 contents. s_axis_tready and m_axis_tvalid are held low during the core reset,
 and pready during the APB reset.
 
@@ -714,12 +719,13 @@ Their read data is observed through the wrappers' hold registers, which are.
 11.1 Outline
 ------------
 
-The outline is a rectangle, long from west to east, sized for 54% utilization
-of (cells + macros) over the core area with an aspect ratio of 1.6. The
-floorplan takes the cell area from the placement footprints of the netlist's
-cells, 8,184 um2, which are slightly larger than the library areas of section
-3.2, and adds the 9,097 um2 of the macros. It then rounds the core to whole
-sites and to rows in steps of eight. The outline at COLUMNS = 4 is given below.
+The outline is a rectangle, long from west to east. It was sized at RTL
+freeze for 54% utilization of (cells + macros) over the core area with an
+aspect ratio of 1.6, as section 15 derives, and is fixed since then. The
+floorplan takes the core and die sizes from the flow settings, whatever the
+area of the current netlist, and the floorplan check fails on any other
+outline. The check reports the starting utilization that the current netlist
+gives inside the frozen core. The outline is given below.
 
 =========================  ==================
 Quantity                   Value

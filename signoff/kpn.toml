@@ -90,9 +90,13 @@ reason = "the tile-count snapshot is held in clk until acknowledged and captured
 # Faults that the project's own checks must catch
 # ------------------------------------------------------------------------------
 [[fault]]
-patch   = "tests/faults/output_entries_no_reset.patch"
+patch   = "tests/faults/output_full_no_reset.patch"
 command = "make reset-x"
 says    = "RESET-X FAIL"
+
+[[fault]]
+patch = "tests/faults/pairs_one_cycle_apart.patch"
+fails = "bench:run/test=backpressure,seed=1"
 
 [[fault]]
 name    = "slvt_everywhere"

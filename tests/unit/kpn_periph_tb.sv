@@ -8,6 +8,8 @@
 // ============================================================================
 // Reads each output pair's two centre pixels from the input buffer and sends
 // them as the pair's result, so the bench can predict every output beat.
+// Pairs leave at least PAIR_SPACING unstalled cycles apart, as from the real
+// core at any accepted COLUMNS, and pair_gap adds a random number on top.
 module kpn_periph_core_model (
   input  logic              clk,
   input  logic              rst,
@@ -28,6 +30,8 @@ module kpn_periph_core_model (
   input  int                pair_gap,
   input  int                load_percent
 );
+
+  localparam int PAIR_SPACING = 5;
 
   logic       active;
   logic       buffer;
@@ -76,27 +80,25 @@ module kpn_periph_core_model (
       core_ib_ce  <= '0;
       read1_valid <= 1'b0;
 
-      // Take a waiting tile
+      // Take a waiting tile. The gap after the previous tile's last pair
+      // still runs, so the spacing holds across tiles.
       if (!active && tile_valid && !tile_take) begin
         active    <= 1'b1;
         buffer    <= tile_buf;
         next_pair <= 0;
-        gap_count <= 0;
         tile_take <= 1'b1;
       end
 
       // Issue one read per pair
-      if (active && !tile_take && next_pair < 512) begin
-        if (gap_count == 0) begin
-          core_ib_ce[buffer]   <= 1'b1;
-          core_ib_addr[buffer] <= pair_word(next_pair);
-          read1_valid          <= 1'b1;
-          read1_pair           <= next_pair;
-          next_pair            <= next_pair + 1;
-          gap_count            <= (pair_gap > 0) ? $urandom_range(0, pair_gap) : 0;
-        end else begin
-          gap_count <= gap_count - 1;
-        end
+      if (active && !tile_take && next_pair < 512 && gap_count == 0) begin
+        core_ib_ce[buffer]   <= 1'b1;
+        core_ib_addr[buffer] <= pair_word(next_pair);
+        read1_valid          <= 1'b1;
+        read1_pair           <= next_pair;
+        next_pair            <= next_pair + 1;
+        gap_count            <= PAIR_SPACING - 1 + ((pair_gap > 0) ? $urandom_range(0, pair_gap) : 0);
+      end else if (gap_count > 0) begin
+        gap_count <= gap_count - 1;
       end
 
       // Read data arrives one cycle after the access
