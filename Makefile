@@ -56,7 +56,8 @@ $(SYNTH_DIR)/kpn_top.v: $(BUILD)/stamps/synth
 # Each stage reads the database of the one before it. Its stamp covers that
 # stage's DEF, which changes with the database's content.
 LAYOUT_STAGES := 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_place 7_repair \
-                 8_detail_place 9_cts 10_global_route 11_detail_route 12_final
+                 8_detail_place 9_cts 10_global_route 11_detail_route \
+                 11_hold_eco 12_final
 
 previous_1_floorplan     := $(SYNTH_DIR)/kpn_top.v
 previous_2_macros        := $(BUILD)/1_floorplan.def
@@ -69,7 +70,8 @@ previous_8_detail_place  := $(BUILD)/7_repair.def
 previous_9_cts           := $(BUILD)/8_detail_place.def
 previous_10_global_route := $(BUILD)/9_cts.def
 previous_11_detail_route := $(BUILD)/10_global_route.def
-previous_12_final        := $(BUILD)/11_detail_route.def
+previous_11_hold_eco     := $(BUILD)/11_detail_route.def
+previous_12_final        := $(BUILD)/11_hold_eco.def
 
 extra_6_place := flow/scan_stitch.tcl
 

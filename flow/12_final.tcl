@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-read_stage 11_detail_route
+read_stage 11_hold_eco
 set ::clock_tree_built 1
 setup_timing
 

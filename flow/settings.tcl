@@ -61,4 +61,5 @@ set clock_max_skew     30
 set setup_margin       0
 set hold_margin        25
 set shift_hold_margin  15
+set eco_hold_margin    10
 set slew_margin        15
