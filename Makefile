@@ -18,7 +18,7 @@ SDC_SHIFT := constraints/kpn_shift.sdc
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) $(wildcard tools/hooks/*.tcl)
 
 .PHONY: all synth floorplan place cts route final views signoff check-floorplan clean FORCE \
-        ci bench unit vt-mix clock-report early
+        ci bench unit vt-mix clock-report early stall-report
 all: final
 
 include tools/tools.mk
@@ -138,6 +138,26 @@ clock-report: $(BUILD)/12_final.def
 	    grep -qx "CLOCK PASS" $(BUILD)/reports/clock_$$corner.log || exit 1; \
 	done
 
+# Stall paths from the registered m_axis_tready and the worst endpoints, in
+# one session per corner and mode
+STALL_SDC_FUNC  ?= $(SDC_FUNC)
+STALL_SDC_SHIFT ?= $(SDC_SHIFT)
+STALL_THREADS   ?= 4
+
+stall-report: $(BUILD)/12_final.def
+	@mkdir -p $(BUILD)/reports
+	@status=0; \
+	for session in "SS func $(STALL_SDC_FUNC)" "FF func $(STALL_SDC_FUNC)" "FF shift $(STALL_SDC_SHIFT)"; do \
+	    set -- $$session; \
+	    report=$(BUILD)/reports/stall_$$1_$$2.log; \
+	    echo "$$1 $$2 ($$3):"; \
+	    env DEF=$(BUILD)/12_final.def SPEF=$(BUILD)/12_final.spef SDC=$$3 PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$1 MODE=$$2 \
+	        openroad -threads $(STALL_THREADS) -no_splash -exit scripts/stall_report.tcl > $$report 2>&1; \
+	    grep -E "^(STALL|SRAM enable|clock-gate enable|pipeline hold|Session time)" $$report; \
+	    tail -n 1 $$report | grep -qx "STALL PASS" || { echo "STALL FAIL: $$1 $$2 did not pass, see $$report"; status=1; }; \
+	done; \
+	exit $$status
+
 # ------------------------------------------------------------------------------
 # Unit benches
 # ------------------------------------------------------------------------------
@@ -199,6 +219,7 @@ signoff: final views
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/12_final.def || status=1; \
 	$(MAKE) vt-mix || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) stall-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) unit || status=1; \

@@ -132,3 +132,10 @@ build   = "sed -i 's/BUFx12f_ASAP7_75t_L /BUFx2_ASAP7_75t_L /g' $build/12_final.
 command = "make -o $build/12_final.def clock-report BUILD=$build"
 says    = "CLOCK FAIL"
 needs   = ["$build/12_final.def", "$build/12_final.spef"]
+
+[[fault]]
+name    = "multicycle_stall"
+build   = "cp constraints/kpn_func.sdc $build/stall_multicycle.sdc && echo 'set_multicycle_path 2 -setup -from [get_cells u_output.ready_q*]' >> $build/stall_multicycle.sdc"
+command = "make -o $build/12_final.def stall-report BUILD=$build STALL_SDC_FUNC=$build/stall_multicycle.sdc"
+says    = "STALL FAIL"
+needs   = ["$build/12_final.def", "$build/12_final.spef"]
