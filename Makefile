@@ -107,14 +107,28 @@ $(BUILD)/kpn_top.gds: $(BUILD)/12_final.def flow/merge_gds.py
 # ------------------------------------------------------------------------------
 # Each corner's timing view comes from a session that has only that corner
 # loaded, so that no corner's clock-to-output leaks into the other.
+# The standalone SDC of each mode carries plain port budgets in place of the
+# project's reference registers, for a timer without the sign-off procedures.
 views: $(BUILD)/kpn_top.gds
 	@mkdir -p $(VIEWS_DIR) $(BUILD)/logs
 	VIEW_CORNER=ss $(call run_layout,views)
 	mv $(BUILD)/logs/views.log $(BUILD)/logs/views_ss.log
+	VIEW_CORNER=tt $(call run_layout,views)
+	mv $(BUILD)/logs/views.log $(BUILD)/logs/views_tt.log
 	VIEW_CORNER=ff $(call run_layout,views)
 	mv $(BUILD)/logs/views.log $(BUILD)/logs/views_ff.log
+	SDC_MODE=func $(call run_layout,standalone_sdc)
+	mv $(BUILD)/logs/standalone_sdc.log $(BUILD)/logs/standalone_sdc_func.log
+	SDC_MODE=shift $(call run_layout,standalone_sdc)
+	mv $(BUILD)/logs/standalone_sdc.log $(BUILD)/logs/standalone_sdc_shift.log
 	cp $(BUILD)/kpn_top.gds $(VIEWS_DIR)/kpn_top.gds
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
+
+# Each Liberty view and each standalone SDC read once in a fresh timer
+# session, the SDC beside the project's own on the same netlist and SPEF
+.PHONY: views-readback
+views-readback:
+	python3 scripts/views_readback.py --views $(VIEWS_DIR) --out $(BUILD)/readback \
+	    --platform $(PLATFORM_DIR) --jobs $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -18,11 +18,12 @@ View       Content
 =========  ===================================================================
 GDS        the routed block with the five SRAM macros merged in
 LEF        abstract with pin shapes, M9 supply pins and routing obstructions
-Liberty    timing model of the block, one for each corner (SS, 0.63 V,
-           100 C and FF)
+Liberty    timing model of the block, one for each corner (SS at 0.63 V and
+           100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C)
 Netlist    routed Verilog netlist, with the SRAM macros as instances
 SPEF       parasitics of the routed block, one for each corner
-SDC        block constraints, one for each mode (func and shift)
+SDC        standalone block constraints, one for each mode (func and shift),
+           described in section 3.1
 =========  ===================================================================
 
 The macros are the kit's ASAP7 SRAM macros (fakeram_256x128, fakeram7_256x256
@@ -107,6 +108,111 @@ The Liberty timing arcs are measured from the clk and pclk pins, so they
 include the block's clock insertion delay, which is 123 to 270 ps for clk and
 84 to 173 ps for pclk at SS in the current layout. The ISP's clock tree
 balances the neighbouring registers against these arcs.
+
+3.1 Standalone constraints
+--------------------------
+
+The project's own constraints count each budget from the clock's mean arrival
+at the block's registers. When they are read, procedures of the sign-off flow
+find a reference register near the mean on the layout's clock tree. The ISP
+integration team has neither, so the hand-off carries one standalone SDC for
+each mode, kpn_top_func.sdc and kpn_top_shift.sdc, which ``make views``
+generates from the routed layout with its extracted parasitics. They hold plain numbers,
+keep the sections of the project's constraints and the written reason of
+every exception, and name their generator in their header.
+
+In each budget the reference register's arrival is added to the input delays
+and taken from the output delays, so that every delay counts from the clock
+edge at the port. The arrival depends on the corner. A -max delay takes the
+late arrival at SS, where setup is judged, and a -min delay the early arrival
+at FF, where hold is judged. Each figure is therefore exact at the corner where
+it is judged, rounded by at most 0.1 ps to the tighter side. At the other
+corner the input budgets are tighter than the project's and the output budgets
+looser, so the standalone files must not be used for setup at FF or hold at
+SS. The arrivals below come from the layout of the current main branch, build
+h_views, and change with every layout.
+
+=====  ============================================================================================  =======  ========
+Clock  Reference register                                                                            SS late  FF early
+=====  ============================================================================================  =======  ========
+clk    ``u_core.u_mac_array.g_column[1].g_row[4].g_lower.u_pe.g_slot[0].g_own.weight_q[4]$_DFF_P_``  234.8    116.4
+pclk   ``u_apb.wdata_lo_q[15]$_SDFF_PP0_``                                                           163.0    82.6
+=====  ============================================================================================  =======  ========
+
+The delays of the standalone files that result are given below in ps.
+
+============================  ======  =======  ======  ======
+Ports                         Budget  Mode     -max    -min
+============================  ======  =======  ======  ======
+s_axis inputs                 400     func     634.8   116.3
+s_axis_tready                 400     func     165.3   -116.4
+m_axis_tready                 450     func     684.8   116.3
+m_axis outputs                450     func     215.3   -116.4
+APB inputs                    5000    both     5163.1  82.5
+APB outputs                   5000    both     4837.0  -82.6
+clk inputs, scan_en on clk    5000    shift    5234.8  116.3
+clk outputs                   5000    shift    4765.3  -116.4
+============================  ======  =======  ======  ======
+
+The standalone files keep the BUFx4_ASAP7_75t_R driver and the 10 fF load of
+every port, as the project's constraints have them, for timing the block on
+its own. The Liberty views are written without the driver, because their timing
+model would count it into every arc. The clocks are propagated, since the
+netlist holds the block's clock tree. The netlist is written without tap and
+fill cells, which carry no timing.
+
+Each standalone file was read once in a fresh OpenSTA session with the
+hand-off netlist, the SPEF of the corner and the kit's libraries at SS and at
+FF, and the project's constraints were read in a session of their own on the
+same netlist and SPEF (``make views-readback``). No line was printed while
+either file was read, so every object was matched. check_setup gave the same
+findings for both. In func mode these are the ten reset and scan inputs, which
+are bounded by set_max_delay instead of an input delay, and twelve endpoints
+behind them. The port slacks below come from the layout of the current main
+branch, build h_views, in ps.
+
+======  ==============  ============  ============  ============  ============
+Mode    Ports           Setup at SS   Setup at SS   Hold at FF    Hold at FF
+                        (project)     (standalone)  (project)     (standalone)
+======  ==============  ============  ============  ============  ============
+func    s_axis inputs   91.4          90.9          32.1          31.8
+func    s_axis_tready   164.7         165.1         90.2          90.4
+func    m_axis_tready   145.4         144.9         37.2          36.9
+func    m_axis outputs  140.6         141.0         87.1          87.3
+func    APB inputs      3878.2        3878.2        27.2          27.2
+func    APB outputs     4525.2        4525.1        69.3          69.2
+shift   s_axis inputs   4491.4        4490.9        32.1          31.8
+shift   s_axis_tready   4564.7        4565.1        90.2          90.4
+shift   m_axis_tready   4595.4        4594.9        37.2          36.9
+shift   m_axis outputs  4655.5        4655.9        87.1          87.3
+shift   APB inputs      3878.2        3878.2        27.2          27.2
+shift   APB outputs     4592.1        4592.1        69.3          69.2
+shift   scan inputs     3798.5        3798.0        3.6           3.4
+shift   scan outputs    4566.2        4566.6        100.3         100.1
+======  ==============  ============  ============  ============  ============
+
+The two files agree within 0.5 ps. The difference arises because a session
+that reads the project's constraints at one corner alone picks another register
+near the mean than the generator, which loads both layout corners. At SS it
+picks ``u_softmax.g_row[1].g_store[1].row_q[28]$_DFF_P_``, whose late arrival
+is 0.5 ps earlier. At the other corner the standalone files read hold at SS down to
+-54.9 ps on the scan inputs, and the output budgets there are about 80 to
+100 ps looser than the project's, which is why those checks are not judged
+with them.
+
+The three Liberty views were also read back, each in a fresh OpenSTA session.
+The figures below count from the clk pin, so they include the block's clock
+insertion delay, with a 10 fF load on m_axis_tvalid. They fall from SS to TT
+to FF, as expected.
+
+===========================  =====  =====  =====
+Figure (ps)                  SS     TT     FF
+===========================  =====  =====  =====
+clk to m_axis_tvalid, late   566.2  415.2  329.3
+clk to m_axis_tvalid, early  369.2  272.5  217.6
+s_axis_tvalid setup          252.7  165.4  118.8
+s_axis_tvalid hold           91.3   74.3   64.5
+===========================  =====  =====  =====
 
 4 Stream contract
 =================

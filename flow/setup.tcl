@@ -21,12 +21,13 @@ set macros    {fakeram_256x128 fakeram7_256x256 fakeram_256x64}
 set macro_lefs [lmap macro $macros { string cat $platform/lef/$macro.lef }]
 
 # ------------------------------------------------------------------------------
-# Timing views, slow and fast corners
+# Timing views and corners
 # ------------------------------------------------------------------------------
-# A session for one corner's views loads that corner alone.
+# The layout is timed at the slow and fast corners. A session for one corner's
+# views loads that corner alone, and the typical corner serves only the views.
 set corners {ss SS ff FF}
 if {[info exists ::env(VIEW_CORNER)]} {
-    set corners [list $::env(VIEW_CORNER) [dict get $corners $::env(VIEW_CORNER)]]
+    set corners [list $::env(VIEW_CORNER) [dict get {ss SS tt TT ff FF} $::env(VIEW_CORNER)]]
 }
 define_corners {*}[dict keys $corners]
 
@@ -38,7 +39,7 @@ foreach {corner tag} $corners {
         read_liberty -corner $corner $lib_folder/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_folder/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    # The memories have one typical view, used at both corners
+    # The memories have one typical view, used at every corner
     foreach macro $macros {
         read_liberty -corner $corner $lib_folder/$macro.lib
     }

@@ -12,16 +12,18 @@ read_stage 12_final
 set ::clock_tree_built 1
 
 # The views take the block's own clock tree, but no driver on its ports: the
-# integration's own drivers time those.
+# integration's own drivers time those. The stripped constraints stay beside
+# the session's log, out of the hand-off.
 set constraints [open $::env(SDC_FILE)]
 set text [read $constraints]
 close $constraints
-set stripped [open $views/kpn_top_views.sdc w]
+set stripped_sdc $build/logs/views_$corner.sdc
+set stripped [open $stripped_sdc w]
 foreach line [split $text \n] {
     if {![string match set_driving_cell* $line]} { puts $stripped $line }
 }
 close $stripped
-read_sdc $views/kpn_top_views.sdc
+read_sdc $stripped_sdc
 
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
