@@ -135,7 +135,7 @@ needs   = ["$build/12_final.def", "$build/12_final.spef"]
 
 [[fault]]
 name    = "multicycle_stall"
-build   = "cp constraints/kpn_func.sdc $build/stall_multicycle.sdc && echo 'set_multicycle_path 2 -setup -from [get_cells u_output.ready_q*]' >> $build/stall_multicycle.sdc"
-command = "make -o $build/12_final.def stall-report BUILD=$build STALL_SDC_FUNC=$build/stall_multicycle.sdc"
+build   = "echo 'set_multicycle_path 2 -setup -from [get_cells u_output.ready_q*]' >> constraints/kpn_func.sdc"
+command = "make -o $build/12_final.def stall-report BUILD=$build"
 says    = "STALL FAIL"
 needs   = ["$build/12_final.def", "$build/12_final.spef"]
