@@ -23,7 +23,7 @@ Liberty    timing model of the block, one for each corner (SS at 0.63 V and
 Netlist    routed Verilog netlist, with the SRAM macros as instances
 SPEF       parasitics of the routed block, one for each corner
 SDC        standalone block constraints, one for each mode (func and shift),
-           described in section 3.1
+           described in section 3.2
 =========  ===================================================================
 
 The macros are the kit's ASAP7 SRAM macros (fakeram_256x128, fakeram7_256x256
@@ -78,38 +78,53 @@ rst_n alone drops the tiles in flight and keeps the weight memory, so the
 stream can restart without reloading the weights. presetn alone leaves the
 stream running.
 
-3 Port timing budgets
-=====================
+3 Ports and timing budgets
+==========================
 
-The constraints give each interface the external delay below, which is the part
-of the clock period that the neighbouring block uses. The block closes its side
-within the rest of the period less the clock uncertainty. Every port is
-constrained with a BUFx4_ASAP7_75t_R driver and a 10 fF load.
+3.1 Ports
+---------
 
-=============  =======  ==============  ================  =====================  =====
-Interface      Edge     External delay  Period            Block's share          Mode
-=============  =======  ==============  ================  =====================  =====
-Input stream   west     400 ps          1.0 ns (clk)      570 ps                 func
-Output stream  east     450 ps          1.0 ns (clk)      520 ps                 func
-APB and irq    south    5 ns            10 ns (pclk)      4.97 ns                func
-Scan ports     south    5 ns            10 ns             4.97 ns                shift
-=============  =======  ==============  ================  =====================  =====
+Every port is placed on an edge and layer of the outline, and the constraints
+give it the external delay below, which is the part of the clock period that
+the neighbouring block uses. The block closes its side within the rest of the
+period less the clock uncertainty. Every port is constrained with a
+BUFx4_ASAP7_75t_R driver and a 10 fF load. The stream ports lie on the west and
+east edges below the memory row, and clk and rst_n at the centre of the south
+edge, with pclk, presetn and the APB ports to their west and the scan ports to
+their east.
+
+=================================================  ====  =====  =====  =====================  ============
+Ports                                              Dir   Edge   Layer  func budget            shift budget
+=================================================  ====  =====  =====  =====================  ============
+clk                                                in    south  M5     clock, 1.0 ns          clock, 10 ns
+rst_n                                              in    south  M5     synchronized inside    5 ns on clk
+s_axis_tdata, s_axis_tuser, s_axis_tlast,          in    west   M4     400 ps on clk          5 ns on clk
+s_axis_tvalid
+s_axis_tready                                      out   west   M4     400 ps on clk          5 ns on clk
+m_axis_tdata, m_axis_tlast, m_axis_tvalid          out   east   M4     450 ps on clk          5 ns on clk
+m_axis_tready                                      in    east   M4     450 ps on clk          5 ns on clk
+pclk                                               in    south  M5     clock, 10 ns           clock, 10 ns
+presetn                                            in    south  M5     synchronized inside    5 ns on pclk
+psel, penable, pwrite, paddr, pwdata               in    south  M5     5 ns on pclk           5 ns on pclk
+prdata, pready, pslverr, irq                       out   south  M5     5 ns on pclk           5 ns on pclk
+scan_en                                            in    south  M5     held low               5 ns on clk
+                                                                                              and on pclk
+scan_mode                                          in    south  M5     held low               held high
+scan_in[6:0], scan_in[7]                           in    south  M5     no data                5 ns on clk,
+                                                                                              on pclk
+scan_out[6:0], scan_out[7]                         out   south  M5     driven low             5 ns on clk,
+                                                                                              on pclk
+=================================================  ====  =====  =====  =====================  ============
 
 The external delays apply to inputs and outputs alike. The neighbouring front
 end must therefore present s_axis_tdata, s_axis_tuser, s_axis_tlast and
 s_axis_tvalid at the block's pins within 400 ps of the clock edge, and can use
 400 ps to capture s_axis_tready. The tone mapper has the same rule with 450 ps.
-rst_n and presetn are synchronized inside and have no budget in func mode, and
-scan_mode is held constant there. clk and rst_n enter at the centre of the
-south edge, with pclk, presetn and the APB ports to their west and the scan
-ports to their east.
+In func mode rst_n, presetn and scan_in are bounded to one clk period from the
+pin to the registers, with no hold check, and scan_en and scan_mode are held
+constant.
 
-The Liberty timing arcs are measured from the clk and pclk pins, so they
-include the block's clock insertion delay, which is 123 to 270 ps for clk and
-84 to 173 ps for pclk at SS in the current layout. The ISP's clock tree
-balances the neighbouring registers against these arcs.
-
-3.1 Standalone constraints
+3.2 Standalone constraints
 --------------------------
 
 The project's own constraints count each budget from the clock's mean arrival
@@ -129,14 +144,14 @@ at FF, where hold is judged. Each figure is therefore exact at the corner where
 it is judged, rounded by at most 0.1 ps to the tighter side. At the other
 corner the input budgets are tighter than the project's and the output budgets
 looser, so the standalone files must not be used for setup at FF or hold at
-SS. The arrivals below come from the layout of the current main branch, build
-h_views, and change with every layout.
+SS. The arrivals below come from the layout of the record run, run record 09,
+on commit 53042e9, and change with every layout.
 
 =====  ============================================================================================  =======  ========
 Clock  Reference register                                                                            SS late  FF early
 =====  ============================================================================================  =======  ========
-clk    ``u_core.u_mac_array.g_column[1].g_row[4].g_lower.u_pe.g_slot[0].g_own.weight_q[4]$_DFF_P_``  234.8    116.4
-pclk   ``u_apb.wdata_lo_q[15]$_SDFF_PP0_``                                                           163.0    82.6
+clk    ``u_core.u_mac_array.g_column[0].g_row[1].g_upper.u_pe.g_slot[2].g_own.weight_q[0]$_DFF_P_``  234.4    115.3
+pclk   ``u_apb.u_command.read_word_q[37]$_SDFF_PP0_``                                                158.9    80.2
 =====  ============================================================================================  =======  ========
 
 The delays of the standalone files that result are given below in ps.
@@ -144,14 +159,14 @@ The delays of the standalone files that result are given below in ps.
 ============================  ======  =======  ======  ======
 Ports                         Budget  Mode     -max    -min
 ============================  ======  =======  ======  ======
-s_axis inputs                 400     func     634.8   116.3
-s_axis_tready                 400     func     165.3   -116.4
-m_axis_tready                 450     func     684.8   116.3
-m_axis outputs                450     func     215.3   -116.4
-APB inputs                    5000    both     5163.1  82.5
-APB outputs                   5000    both     4837.0  -82.6
-clk inputs, scan_en on clk    5000    shift    5234.8  116.3
-clk outputs                   5000    shift    4765.3  -116.4
+s_axis inputs                 400     func     634.5   115.2
+s_axis_tready                 400     func     165.6   -115.3
+m_axis_tready                 450     func     684.5   115.2
+m_axis outputs                450     func     215.6   -115.3
+APB inputs                    5000    both     5158.9  80.2
+APB outputs                   5000    both     4841.2  -80.3
+clk inputs, scan_en on clk    5000    shift    5234.5  115.2
+clk outputs                   5000    shift    4765.6  -115.3
 ============================  ======  =======  ======  ======
 
 The standalone files keep the BUFx4_ASAP7_75t_R driver and the 10 fF load of
@@ -168,51 +183,90 @@ same netlist and SPEF (``make views-readback``). No line was printed while
 either file was read, so every object was matched. check_setup gave the same
 findings for both. In func mode these are the ten reset and scan inputs, which
 are bounded by set_max_delay instead of an input delay, and twelve endpoints
-behind them. The port slacks below come from the layout of the current main
-branch, build h_views, in ps.
+behind them. The port slacks below come from the views of the record run, run
+record 09, on commit 53042e9, in ps.
 
 ======  ==============  ============  ============  ============  ============
 Mode    Ports           Setup at SS   Setup at SS   Hold at FF    Hold at FF
                         (project)     (standalone)  (project)     (standalone)
 ======  ==============  ============  ============  ============  ============
-func    s_axis inputs   91.4          90.9          32.1          31.8
-func    s_axis_tready   164.7         165.1         90.2          90.4
-func    m_axis_tready   145.4         144.9         37.2          36.9
-func    m_axis outputs  140.6         141.0         87.1          87.3
-func    APB inputs      3878.2        3878.2        27.2          27.2
-func    APB outputs     4525.2        4525.1        69.3          69.2
-shift   s_axis inputs   4491.4        4490.9        32.1          31.8
-shift   s_axis_tready   4564.7        4565.1        90.2          90.4
-shift   m_axis_tready   4595.4        4594.9        37.2          36.9
-shift   m_axis outputs  4655.5        4655.9        87.1          87.3
-shift   APB inputs      3878.2        3878.2        27.2          27.2
-shift   APB outputs     4592.1        4592.1        69.3          69.2
-shift   scan inputs     3798.5        3798.0        3.6           3.4
-shift   scan outputs    4566.2        4566.6        100.3         100.1
+func    s_axis inputs   146.6         145.8         32.1          31.9
+func    s_axis_tready   138.0         138.8         122.4         122.5
+func    m_axis_tready   264.7         263.9         34.8          34.5
+func    m_axis outputs  131.1         131.9         69.0          69.1
+func    APB inputs      3864.6        3864.8        28.2          28.3
+func    APB outputs     4544.0        4543.8        68.0          67.8
+shift   s_axis inputs   4546.6        4545.8        32.1          31.9
+shift   s_axis_tready   4538.0        4538.8        122.4         122.5
+shift   m_axis_tready   4714.7        4713.9        34.8          34.5
+shift   m_axis outputs  4722.3        4723.1        69.0          69.1
+shift   APB inputs      3864.6        3864.8        28.2          28.3
+shift   APB outputs     4606.3        4606.1        68.0          67.8
+shift   scan inputs     3752.6        3752.8        19.1          18.9
+shift   scan outputs    4651.8        4652.5        90.5          90.6
 ======  ==============  ============  ============  ============  ============
 
-The two files agree within 0.5 ps. The difference arises because a session
-that reads the project's constraints at one corner alone picks another register
-near the mean than the generator, which loads both layout corners. At SS it
-picks ``u_softmax.g_row[1].g_store[1].row_q[28]$_DFF_P_``, whose late arrival
-is 0.5 ps earlier. At the other corner the standalone files read hold at SS down to
--54.9 ps on the scan inputs, and the output budgets there are about 80 to
-100 ps looser than the project's, which is why those checks are not judged
-with them.
+The two files agree within 0.8 ps. The difference arises because a session
+that reads the project's constraints at one corner alone picks another
+register near the mean than the generator, which loads both layout corners. At
+the other corner the standalone files read hold at SS down to -27.1 ps on the
+scan inputs and -6.7 ps on the s_axis inputs, and the output budgets there are
+about 80 to 100 ps looser than the project's, which is why those checks are
+not judged with them.
 
-The three Liberty views were also read back, each in a fresh OpenSTA session.
-The figures below count from the clk pin, so they include the block's clock
+The three Liberty views were also read back, each in a fresh OpenSTA session,
+from the same run. The figures below count from the clk pin, so they include the block's clock
 insertion delay, with a 10 fF load on m_axis_tvalid. They fall from SS to TT
 to FF, as expected.
 
 ===========================  =====  =====  =====
 Figure (ps)                  SS     TT     FF
 ===========================  =====  =====  =====
-clk to m_axis_tvalid, late   566.2  415.2  329.3
-clk to m_axis_tvalid, early  369.2  272.5  217.6
-s_axis_tvalid setup          252.7  165.4  118.8
-s_axis_tvalid hold           91.3   74.3   64.5
+clk to m_axis_tvalid, late   573.0  410.5  318.0
+clk to m_axis_tvalid, early  409.9  289.9  220.9
+s_axis_tvalid setup          190.5  125.1  92.2
+s_axis_tvalid hold           106.3  83.5   68.6
 ===========================  =====  =====  =====
+
+3.3 Clock insertion and skew
+----------------------------
+
+The Liberty timing arcs are measured from the clk and pclk pins, so they
+include the block's clock insertion delay. The ISP's clock tree balances the
+neighbouring registers against these arcs. The figures below come from the
+project's clock report on the routed layout of the record run, run record 09, on commit 53042e9, with extracted wires,
+over the registers of each clock. The port budgets count from the mean arrival
+over the same registers.
+
+=====  ======  ==================  =========
+Clock  Corner  Insertion (ps)      Skew (ps)
+=====  ======  ==================  =========
+clk    SS      215.8 to 245.6      29.8
+pclk   SS      149.3 to 165.6      16.3
+clk    FF      126.2 to 144.8      18.6
+pclk   FF      89.2 to 98.9        9.8
+=====  ======  ==================  =========
+
+3.4 Path exceptions in the Liberty views
+----------------------------------------
+
+The timing model writer leaves out every path exception with -through or -to,
+and says so while it writes each corner's view. The block's constraints have
+three kinds of them. The reset pins rst_n and presetn and the scan inputs are
+bounded to one clk period from the pin to the registers, and the paths between
+clk and pclk are bounded to one clk period with no hold check. In the views the
+first kind becomes an ordinary setup arc from rst_n and presetn to clk and
+pclk, and from scan_in to its clock. The hold exclusions are given with -from
+alone and are kept, so these pins have no hold arc.
+
+These arcs are pessimistic at the ISP level. Both reset pins enter two-flop
+synchronizers in every domain that uses them, so the ISP may drive them from
+any clock or none, and the arcs need not be met there. The ISP should time the
+reset pins as its reset tree requires and exclude these arcs, or meet them,
+which costs nothing but margin. The scan inputs carry no data in func mode. The
+clk-to-pclk paths lie inside the block, so leaving out their exceptions changes
+no arc at the ports. The shift-mode budgets of the scan ports are in the
+standalone shift SDC, not in the views, which are written in func mode.
 
 4 Stream contract
 =================
@@ -317,20 +371,20 @@ register.
 
 The kit's scan flop has only an inverted output, so a chain's output may be
 inverted relative to its input, depending on the chain. The table below gives
-each chain's length and parity. These figures come from the current layout and
-are rebuilt with it whenever the chains are stitched again.
+each chain's length and parity. These figures come from the layout of the
+record run, run record 09, and change whenever the chains are stitched again.
 
 =====  =====  ======  ==================
 Chain  Clock  Flops   scan_out against
                       scan_in
 =====  =====  ======  ==================
-0      clk    1,319   inverted
-1      clk    1,319   inverted
-2      clk    1,319   inverted
-3      clk    1,320   not inverted
-4      clk    1,324   not inverted
-5      clk    1,319   inverted
-6      clk    1,320   not inverted
+0      clk    1,315   inverted
+1      clk    1,316   not inverted
+2      clk    1,315   inverted
+3      clk    1,316   not inverted
+4      clk    1,320   not inverted
+5      clk    1,316   not inverted
+6      clk    1,316   not inverted
 7      pclk   286     not inverted
 =====  =====  ======  ==================
 
@@ -361,9 +415,24 @@ fakeram_256x64     1      0.9               0.9
 Total                                       9.1
 =================  =====  ================  =================
 
-The standard-cell power of an instance comes from the sign-off power analysis
-at the slow corner, with the activity of the sustained workload run, and is
-reported with that run. Any total that includes the macros is an estimate. The
+The sign-off power analysis at the slow corner, with the activity of the
+sustained workload run, gives one instance the figures below, from the release
+run, run record 10. They rest on the SRAMs' typical-only views and are
+estimates.
+
+=================================  ==========
+Figure                             Value
+=================================  ==========
+Total power                        31.3 mW
+Macros                             23.2 mW
+Standard cells and clock tree      8.1 mW
+Leakage, in the total              1.3 mW
+Static IR drop, worst rail         1.00% (6.33 mV)
+=================================  ==========
+
+The analysis takes the macros' power from their Liberty views and the powers
+set for IR analysis. Its 23.2 mW is more than the 9.1 mW above, and how the
+two combine was not examined, so the macro figure is an estimate only. The
 ISP carries two instances, so its budget takes twice the figure of one. SLVT
 cells are at most 25% of the block's cells, to keep leakage within the ISP's
 budget.

@@ -685,7 +685,7 @@ lengths of the current layout.
 =======  =======  ================  ===========================================
 Chains   Clock    Flops per chain   Contents
 =======  =======  ================  ===========================================
-0 to 6   clk      1,319 to 1,324    core, loader, output stage, memory
+0 to 6   clk      1,315 to 1,320    core, loader, output stage, memory
                                     wrappers, core side of the crossings, clk
                                     reset synchronizers
 7        pclk     286               APB register file, APB side of the
@@ -702,7 +702,7 @@ scan port has a 5 ns budget.
 
 The kit's scan flop has only an inverted output, so a chain's output may be
 inverted relative to its input, depending on the chain. In the current layout
-chains 0, 1, 2 and 5 invert and chains 3, 4, 6 and 7 do not. The lengths and
+chains 0 and 2 invert and chains 1 and 3 to 7 do not. The lengths and
 parities are rebuilt with the layout, and the Basilisk-KPN integration notes,
 section 6, give them for each chain.
 
@@ -733,7 +733,7 @@ Quantity                   Value
 Core width x height        226.26 x 140.40 um
 Core area                  31,767 um2
 Aspect ratio               1.612
-Utilization at the start   54.4%
+Utilization at freeze      54.4%
 Core margin                2.16 um
 Die width x height         230.58 x 144.72 um
 Die area                   33,370 um2
@@ -851,15 +851,15 @@ registers within the budgets below. They leave the port budgets' reference
 register near every register of the clock and keep hold repair small. The
 project's clock report reads the routed layout with extracted wires at both
 corners and fails outside them. The measured figures are those of the routed
-layout of the sign-off run.
+layout of the release run.
 
 =====  ======  =====================  ================  ===================  ==============
 Clock  Corner  Insertion budget (ps)  Skew budget (ps)  Insertion (ps)       Skew (ps)
 =====  ======  =====================  ================  ===================  ==============
-clk    SS      300                    60                223 to 250           27
-pclk   SS      250                    60                159 to 166           8
-clk    FF      200                    50                126 to 151           25
-pclk   FF      150                    50                93 to 100            7
+clk    SS      300                    60                216 to 246           30
+pclk   SS      250                    60                149 to 166           16
+clk    FF      200                    50                126 to 145           19
+pclk   FF      150                    50                89 to 99             10
 =====  ======  =====================  ================  ===================  ==============
 
 The stall net and the eight row-broadcast nets of the array are the block's
@@ -969,6 +969,10 @@ Floorplan and scan check            utilization, keep-outs, pin edges, macro
 Vt mix check                        SLVT share of cells at most 25%
 Clock report                        insertion delay and skew of both clocks at
                                     SS and FF within the budgets of section 13
+Stall report                        the stall net as built and its slack to
+                                    every enable and hold, with no timing
+                                    exception of either mode on a path from
+                                    the ready flop (section 8.4)
 ==================================  ===========================================
 
 14.4 Sign-off
@@ -986,17 +990,17 @@ sign-off on the placed design, and the equivalence of that netlist with the
 RTL. A full build from a clean checkout to GDS runs the whole sign-off and the
 project's own scripts.
 
-The figures of record come from the sign-off run named in the README and in
-the run record "07 First whole sign-off". The timing of that routed layout on
+The figures of record come from the release run named in the README and in
+the run record "10 Release run". The timing of that routed layout on
 extracted wires is given below, at SS with 5% OCV and 30 ps setup uncertainty,
 and at FF with 10 ps hold uncertainty.
 
 ==================  ======  ==========  ==========
 Figure              Corner  func        shift
 ==================  ======  ==========  ==========
-Setup WNS           SS      +16.8 ps    +3,810 ps
-Hold WNS            SS      +47.2 ps    +25.3 ps
-Hold WNS            FF      +24.0 ps    +3.2 ps
+Setup WNS           SS      +12.8 ps    +3,773 ps
+Hold WNS            SS      +50.4 ps    +50.4 ps
+Hold WNS            FF      +24.0 ps    +18.8 ps
 ==================  ======  ==========  ==========
 
 15 RTL freeze
@@ -1020,3 +1024,17 @@ The core area is (8,184 + 9,097) / 0.54 = 32,002 um2. Its height is the square
 root of that area over 1.6, 141.4 um, rounded to 520 rows of 0.27 um, and its
 width 1.6 times the unrounded height, rounded to whole sites. The die adds a
 margin of 2.16 um on every side.
+
+One change followed the freeze. The output stage was reduced from two entries
+to one, because the second could never be filled at any accepted COLUMNS, as
+the Basilisk-KPN design review, section 3, records. The outline stayed as
+frozen. The current netlist's figures inside it are given below.
+
+==============================  ==========================
+Figure                          Value
+==============================  ==========================
+Cells after synthesis           55,614 (sign-off count)
+Registers                       9,500
+Cell footprints                 8,128 um2
+Utilization at the start        54.2%
+==============================  ==========================

@@ -20,10 +20,15 @@ Run   Record                      Stage         WNS (ps)   TNS (ps)  Hold (ps)  
 07a   07_signoff.rst              sign-off      n/a        n/a       -55.5      2           n/a         19,224
 07b   07_signoff.rst              sign-off      +35.7      0         +0.4       2           2 rules     19,127
 07c   07_signoff.rst              sign-off      +16.8      0         +3.2       2           0           19,299
+08    08_closure_review.rst       sign-off      +12.8      0         -3.8       8           n/a         19,177
+09    09_record_run.rst           sign-off      +12.8      0         +18.8      8           0           19,177
+10    10_release.rst              sign-off      +12.8      0         +18.8      8           0           19,177
 ====  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
 
-Runs 01 to 03 had the five-column RTL and runs 04 to 07 the four-column
-RTL. The figures of runs 07a to 07c are the sign-off command's own, worst over
+Runs 01 to 03 had the five-column RTL and runs 04 to 10 the four-column
+RTL, with the one-entry output stage from run 08 on. Run 08 judged only the
+timing checks of the sign-off, before the shift-mode hold ECO, and runs 09 and
+10 are whole sign-off runs from clean clones. The figures of runs 07a to 10 are the sign-off command's own, worst over
 both modes, with hold over all corners, and the DRC count is that of the
 kit's deck beyond the rules that stock blocks break. Run 07a was stopped
 before it wrote its report, so only its failing items were read. For runs 03 and 04 the routed figures are those of the post-route
