@@ -3,9 +3,10 @@
 ==============
 
 The release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean
-clone of commit abbf7f3, with an empty build folder and an empty HOME. That
-commit adds only runs/signoff.csv of run 09 to the commit of run 09, and the
-flow rebuilt a final DEF identical byte for byte with run 09's. The run
+clone of commit abbf7f3, with an empty build folder and an empty HOME. Since
+run 09's commit only the stall fault, the tool notes and runs/signoff.csv of
+run 09 had changed, and the flow rebuilt a final DEF identical byte for byte
+with run 09's. The run
 rebuilt every view (GDS, LEF, Liberty and SPEF for SS, TT and FF, the routed
 netlist and the standalone SDC of each mode), applied the release bars and
 then ran the project's own checks. It took 38 minutes and exited with 0.
