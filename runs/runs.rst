@@ -2,7 +2,9 @@
 Runs
 ====
 
-Each decisive layout run has a record beside this file. The table below
+Each decisive layout run has a record beside this file. The record "Stall
+paths and worst endpoints" gives the stall net as built, its slacks and the
+worst endpoints by unit for the layout of runs 09 and 10. The table below
 gives the stage that each reached and its figures. Setup is at SS, hold at
 FF, both with 5 % derates and 30 ps (setup) and 10 ps (hold) uncertainty.
 Placement figures use ideal clocks. Area is the design area of placed cells
