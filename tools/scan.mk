@@ -5,7 +5,7 @@
 POPPY         ?= poppy
 BUILD         ?= build/kpn
 PLATFORM_DIR  ?= /opt/orfs/flow/platforms/asap7
-SCAN_DIR      ?= build/scan
+SCAN_DIR      ?= $(BUILD)/scan
 SCAN_NETLIST  ?= $(BUILD)/12_final.v
 SCAN_REPORT   ?= $(BUILD)/reports/scan_chains.txt
 SCAN_SEED     ?= 1

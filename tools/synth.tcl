@@ -57,7 +57,11 @@ set_keep_registers
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
-read_rtl -top kpn_top {*}$::env(RTL_FILES)
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top kpn_top {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # The clock gates and the reset bypass gates are instances of library cells

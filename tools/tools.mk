@@ -27,7 +27,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 
 define run_synthesis
 	env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(SYNTH_DIR)) THREADS=$(SYNTH_THREADS) \
-	    RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(SDC_FUNC)) \
+	    RTL_FILES="$(abspath $(RTL_FILES))" RTL_DEFINES="$(RTL_DEFINES)" SDC_FILE=$(abspath $(SDC_FUNC)) \
 	    $(GATESYN) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1
 endef
 
@@ -38,38 +38,48 @@ endef
 HOOK_DIR := $(abspath tools/hooks)
 
 define run_layout
-	env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) BUILD_DIR=$(abspath $(BUILD)) \
+	env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) SETTINGS_FILE=$(abspath $(SETTINGS)) BUILD_DIR=$(abspath $(BUILD)) \
 	    NETLIST=$(abspath $(SYNTH_DIR)/kpn_top.v) SDC_FILE=$(abspath $(SDC_FUNC)) SDC_SHIFT_FILE=$(abspath $(SDC_SHIFT)) \
 	    HOOK_DIR=$(HOOK_DIR) THREADS=$(THREADS) \
 	    $(LAYPNR) -exit -threads $(THREADS) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1
 endef
 
 # ------------------------------------------------------------------------------
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed and the final netlist with the RTL
 # ------------------------------------------------------------------------------
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real folder with its inputs one level below. Scan
 # is held off and the scan outputs are taken off both designs.
-EQUIV_DIR     = $(realpath $(BUILD))/equiv
-EQUIV_NETLIST = $(BUILD)/8_detail_place.v
 EQUIV_JOB    := tools/equiv.yaml
 
 # The hints go by their real path too: through the build link eqcheck drops
 # them without an error and then finds no relation between the registers.
 EQUIV_HINTS   = $(realpath $(SYNTH_DIR))/stages
 
-equiv: $(BUILD)/8_detail_place.def $(SYNTH_DIR)/kpn_top.v $(EQUIV_JOB)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+# Only a proof of every compare point passes: tools/equiv_verdict.py reads
+# the job's report and fails on any other verdict or an open point.
+define run_equiv
+	rm -rf $(2) && mkdir -p $(2)/in
 	$(GATESYN) ref --top kpn_top $(addprefix --lib ,$(EQUIV_LIB_FILES) $(EQUIV_MACRO_LIBS)) \
-	    --remove-port scan_out --findings $(EQUIV_DIR)/findings.txt \
-	    -o $(EQUIV_DIR)/in/ref.v $(abspath $(RTL_FILES)) > $(EQUIV_DIR)/ref.log 2>&1
+	    $(addprefix -D,$(RTL_DEFINES)) --remove-port scan_out --findings $(2)/findings.txt \
+	    -o $(2)/in/ref.v $(abspath $(RTL_FILES)) > $(2)/ref.log 2>&1
 	sed -e 's/^\( *\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' \
 	    -e 's/^\( *\)scan_in,$$/\1scan_in);/' -e '/^ *scan_out);$$/d' \
-	    $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/placed.v
+	    $(1) > $(2)/in/netlist.v
+	grep -q "^module kpn_top" $(2)/in/netlist.v
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e "s|@HINTS@|$(EQUIV_HINTS)|" -e "s|@THREADS@|$(THREADS)|" \
-	    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
-	    status=$$?; grep -h Verdict $(EQUIV_DIR)/equiv.log; exit $$status
+	    $(EQUIV_JOB) > $(2)/job.yaml
+	cd $(2) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
+	    status=$$?; grep -h Verdict $(2)/equiv.log; \
+	    python3 $(abspath tools/equiv_verdict.py) --report $(2)/eqcheck_report.json --exit $$status --netlist $(1)
+endef
+
+equiv: $(BUILD)/8_detail_place.def $(SYNTH_DIR)/kpn_top.v $(EQUIV_JOB)
+	$(call run_equiv,$(BUILD)/8_detail_place.v,$(realpath $(BUILD))/equiv)
+
+# The hand-off netlist, after the clock tree, repair, routing and the hold ECO
+equiv-final: $(BUILD)/12_final.def $(SYNTH_DIR)/kpn_top.v $(EQUIV_JOB)
+	$(call run_equiv,$(BUILD)/12_final.v,$(realpath $(BUILD))/equiv_final)
 
 EQUIV_LIBS = $(shell for lib in $(EQUIV_LIB_FILES) $(EQUIV_MACRO_LIBS); do printf "'%s', " $$lib; done | sed 's/, $$//')
 EQUIV_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -77,19 +87,19 @@ EQUIV_LIB_FILES = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211
     OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 
-.PHONY: equiv
+.PHONY: equiv equiv-final
 
 # ------------------------------------------------------------------------------
 # Four-state reset simulation
 # ------------------------------------------------------------------------------
 # The simulator runs the RTL in four states from power-up, and the bench
 # fails if a control output is unknown once each reset has been applied.
-RESET_X_DIR := build/reset_x
+RESET_X_DIR := $(BUILD)/reset_x
 
 reset-x:
 	@mkdir -p $(RESET_X_DIR)
 	printf '%s\n' $(RTL_FILES) $(sort $(wildcard sim/*.sv)) tests/reset_x/kpn_reset_x_tb.sv > $(RESET_X_DIR)/files.f
-	$(POPPY) sim -f $(RESET_X_DIR)/files.f --top kpn_reset_x_tb --seed 1 > $(RESET_X_DIR)/sim.log 2>&1 \
+	$(POPPY) sim $(addprefix -D ,$(RTL_DEFINES)) -f $(RESET_X_DIR)/files.f --top kpn_reset_x_tb --seed 1 > $(RESET_X_DIR)/sim.log 2>&1 \
 	    || { grep "RESET-X" $(RESET_X_DIR)/sim.log; tail -n 3 $(RESET_X_DIR)/sim.log; exit 1; }
 	grep -x "RESET-X PASS" $(RESET_X_DIR)/sim.log
 
