@@ -139,3 +139,10 @@ build   = "echo 'set_multicycle_path 2 -setup -from [get_cells u_output.ready_q*
 command = "make -o $build/12_final.def stall-report BUILD=$build"
 says    = "STALL FAIL"
 needs   = ["$build/12_final.def", "$build/12_final.spef"]
+
+[[fault]]
+name    = "inverted_final_gate"
+build   = "python3 tests/faults/invert_final_gate.py $build/12_final.v"
+command = "make -o $build/12_final.def -o $build/synth/kpn_top.v equiv-final BUILD=$build"
+says    = "EQUIV FAIL"
+needs   = ["$build/12_final.v", "$build/12_final.def", "$build/synth/kpn_top.v", "$build/synth/stages/*"]
