@@ -7,7 +7,27 @@ SYNTH_THREADS ?= 4
 FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
-BUILD     := build/kpn
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+# kpn is the four-column block and kpn_c5 the five-column grade. The same
+# stage scripts build both, each from its own settings, and the grade's
+# defines come from its design description.
+LEVELS          ?= kpn kpn_c5
+LEVEL           ?= kpn
+DESIGN_kpn      := design.json
+DESIGN_kpn_c5   := designs/kpn_c5.json
+SETTINGS_kpn    := flow/settings.tcl
+SETTINGS_kpn_c5 := flow/settings_kpn_c5.tcl
+DESIGN          := $(DESIGN_$(LEVEL))
+SETTINGS        := $(SETTINGS_$(LEVEL))
+ifeq ($(DESIGN),)
+$(error unknown level $(LEVEL), not one of $(LEVELS))
+endif
+RTL_DEFINES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines") or []))')
+
+BUILD     := build/$(LEVEL)
+CI_LEVELS := $(addprefix ci-,$(LEVELS))
 SYNTH_DIR := $(BUILD)/synth
 VIEWS_DIR := $(BUILD)/views
 
@@ -15,10 +35,10 @@ RTL_FILES := rtl/kpn_pkg.sv $(filter-out rtl/kpn_pkg.sv,$(sort $(wildcard rtl/*.
 SDC_FUNC  := constraints/kpn_func.sdc
 SDC_SHIFT := constraints/kpn_shift.sdc
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON := flow/setup.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all synth floorplan place cts route final views signoff check-floorplan clean FORCE \
-        ci bench unit vt-mix clock-report early stall-report
+.PHONY: all synth floorplan place cts route final views signoff signoff-level check-floorplan clean FORCE \
+        ci ci-level $(CI_LEVELS) bench unit vt-mix clock-report early stall-report
 all: final
 
 include tools/tools.mk
@@ -40,8 +60,8 @@ endef
 # ------------------------------------------------------------------------------
 synth: $(SYNTH_DIR)/kpn_top.v
 
-$(BUILD)/stamps/synth: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl)
+$(BUILD)/stamps/synth: $(RTL_FILES) $(DESIGN) $(SDC_FUNC) tools/synth.tcl FORCE
+	$(call stamp,$(RTL_FILES) $(DESIGN) $(SDC_FUNC) tools/synth.tcl)
 
 $(SYNTH_DIR)/kpn_top.v: $(BUILD)/stamps/synth
 	@mkdir -p $(SYNTH_DIR) $(BUILD)/logs
@@ -136,7 +156,7 @@ views-readback:
 CHECK_DEF ?= $(BUILD)/8_detail_place.def
 
 check-floorplan: $(CHECK_DEF) $(SYNTH_DIR)/kpn_top.v
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings $(SETTINGS) \
 	    --platform $(PLATFORM_DIR) --netlist $(SYNTH_DIR)/kpn_top.v
 
 vt-mix: $(BUILD)/12_final.def
@@ -212,32 +232,50 @@ unit:
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ------------------------------------------------------------------------------
-# CI runs the function checks, the flow through placement with its
-# equivalence proof, the early sign-off on the placed DEF and the project's
-# own checks that need no routed layout.
+# CI runs, for each level side by side, the function checks, the flow
+# through placement with its equivalence proof, the early sign-off on the
+# placed DEF and the project's own checks that need no routed layout.
 ci:
-	signoff run signoff/kpn.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_function
+	$(MAKE) --output-sync=recurse -j $(words $(LEVELS)) $(CI_LEVELS)
 	$(MAKE) unit
 	$(MAKE) reset-x
 	$(MAKE) place
 	$(MAKE) check-floorplan
-	signoff run signoff/kpn.toml --early $(BUILD)/8_detail_place.def -j $(THREADS) --out build/signoff/ci_early
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/8_detail_place.def -j $(THREADS) \
+	    --out build/signoff/ci_early_$(LEVEL)
 	$(MAKE) equiv
 
-# Every check runs, and the target fails at the end if any of them failed.
+# Every level is rebuilt and signed off in turn. Every check runs, and the
+# target fails at the end if any of them failed.
 SIGNOFF_ARGS ?=
 
-signoff: final views
+signoff:
 	status=0; \
-	signoff run signoff/kpn.toml -j $(THREADS) --out build/signoff/kpn $(SIGNOFF_ARGS) || status=1; \
+
+$(CI_LEVELS): ci-%:
+	$(MAKE) ci-level LEVEL=$*
+
+ci-level:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out build/signoff/ci_function_$(LEVEL)
+	for level in $(LEVELS); do \
+	    $(MAKE) signoff-level LEVEL=$$level || status=1; \
+	done; \
+	$(MAKE) unit || status=1; \
+	exit $$status
+
+signoff-level: final views
+	status=0; \
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --out build/signoff/$(LEVEL) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/12_final.def || status=1; \
 	$(MAKE) vt-mix || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) stall-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
-	$(MAKE) unit || status=1; \
+	echo "LEVEL $(LEVEL): own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)
+	$(MAKE) equiv-final || status=1; \

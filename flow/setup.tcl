@@ -6,7 +6,7 @@ set platform   $::env(PLATFORM_DIR)
 set lib_folder $platform/lib/NLDM
 set build      $::env(BUILD_DIR)
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(SETTINGS_FILE)
 
 # ------------------------------------------------------------------------------
 # Physical views

@@ -1,8 +1,13 @@
 // ============================================================================
 // kpn_top.sv : top level of the kernel-prediction denoiser
 // ============================================================================
+// A grade sets its array width by the define KPN_COLUMNS, 4 when not given.
+`ifndef KPN_COLUMNS
+`define KPN_COLUMNS 4
+`endif
+
 module kpn_top #(
-  parameter int COLUMNS = 4
+  parameter int COLUMNS = `KPN_COLUMNS
 ) (
   input  logic        clk,
   input  logic        rst_n,
