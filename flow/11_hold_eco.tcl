@@ -1,5 +1,5 @@
 # ==============================================================================
-# 11_hold_eco.tcl : shift-mode hold repair on the routed database
+# 11_hold_eco.tcl : limit and shift-hold repair on the routed database
 # ==============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -9,6 +9,16 @@ set ::clock_tree_built 1
 setup_timing
 read_spef $build/11_detail_route.spef
 read_sdc  $::env(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Scan enable limits
+# ------------------------------------------------------------------------------
+# scan_en is held by case analysis in func mode, which hides the slew of its
+# buffer tree from the repair after routing. It is released for one round of
+# slew and capacitance repair on the extracted wires.
+unset_case_analysis [get_ports scan_en]
+run_hook limit_eco
+set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
 # Shift mode hold
