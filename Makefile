@@ -204,6 +204,7 @@ UNIT_COMMON := rtl/kpn_pkg.sv sim/ICGx1_ASAP7_75t_L.sv sim/INVx1_ASAP7_75t_L.sv 
                sim/fakeram7_256x256.sv sim/fakeram_256x64.sv rtl/kpn_clock_gate.sv rtl/kpn_sram.sv
 CORE_FILES  := rtl/kpn_pe.sv rtl/kpn_mac_array.sv rtl/kpn_requant.sv rtl/kpn_fm_pack.sv \
                rtl/kpn_sequencer.sv rtl/kpn_window_gen.sv rtl/kpn_core.sv tests/unit/kpn_core_tb.sv
+REQUANT_FILES := rtl/kpn_requant.sv tests/unit/kpn_requant_tb.sv
 SOFTMAX_FILES := rtl/kpn_csa_tree.sv rtl/kpn_partial_products.sv rtl/kpn_exponent.sv \
                rtl/kpn_divide_stage.sv rtl/kpn_reciprocal.sv rtl/kpn_softmax.sv rtl/kpn_kernel_apply.sv \
                tests/unit/kpn_softmax_tb.sv
@@ -218,6 +219,10 @@ unit:
 	        -o core_tb $(UNIT_COMMON) $(CORE_FILES) > $(UNIT_DIR)/core$$columns.build.log 2>&1 || exit 1; \
 	    $(UNIT_DIR)/core$$columns/core_tb +verilator+rand+reset+2 | tee $(UNIT_DIR)/core$$columns.log | grep -qx "BENCH PASS" || exit 1; \
 	    $(UNIT_DIR)/core$$columns/core_tb +verilator+rand+reset+2 +stall=30 +seed=7 | grep -qx "BENCH PASS" || exit 1; \
+	    verilator $(UNIT_FLAGS) --top-module kpn_requant_tb -GCOLUMNS=$$columns -Mdir $(UNIT_DIR)/requant$$columns \
+	        -o requant_tb $(UNIT_COMMON) $(REQUANT_FILES) > $(UNIT_DIR)/requant$$columns.build.log 2>&1 || exit 1; \
+	    $(UNIT_DIR)/requant$$columns/requant_tb +verilator+rand+reset+2 | tee $(UNIT_DIR)/requant$$columns.log | grep -qx "BENCH PASS" || exit 1; \
+	    $(UNIT_DIR)/requant$$columns/requant_tb +verilator+rand+reset+2 +stall=30 +seed=7 | grep -qx "BENCH PASS" || exit 1; \
 	    verilator $(UNIT_FLAGS) --top-module kpn_softmax_tb -GCOLUMNS=$$columns -Mdir $(UNIT_DIR)/softmax$$columns \
 	        -o softmax_tb $(UNIT_COMMON) $(SOFTMAX_FILES) > $(UNIT_DIR)/softmax$$columns.build.log 2>&1 || exit 1; \
 	    $(UNIT_DIR)/softmax$$columns/softmax_tb +verilator+rand+reset+2 | tee $(UNIT_DIR)/softmax$$columns.log | grep -qx "BENCH PASS" || exit 1; \
@@ -238,6 +243,13 @@ unit:
 ci:
 	$(MAKE) --output-sync=recurse -j $(words $(LEVELS)) $(CI_LEVELS)
 	$(MAKE) unit
+
+$(CI_LEVELS): ci-%:
+	$(MAKE) ci-level LEVEL=$*
+
+ci-level:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out build/signoff/ci_function_$(LEVEL)
 	$(MAKE) reset-x
 	$(MAKE) place
 	$(MAKE) check-floorplan
@@ -251,13 +263,6 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	status=0; \
-
-$(CI_LEVELS): ci-%:
-	$(MAKE) ci-level LEVEL=$*
-
-ci-level:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	    --out build/signoff/ci_function_$(LEVEL)
 	for level in $(LEVELS); do \
 	    $(MAKE) signoff-level LEVEL=$$level || status=1; \
 	done; \
@@ -268,6 +273,7 @@ signoff-level: final views
 	status=0; \
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --out build/signoff/$(LEVEL) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/12_final.def || status=1; \
+	$(MAKE) equiv-final || status=1; \
 	$(MAKE) vt-mix || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) stall-report || status=1; \
@@ -278,4 +284,3 @@ signoff-level: final views
 
 clean:
 	rm -rf $(BUILD)
-	$(MAKE) equiv-final || status=1; \
