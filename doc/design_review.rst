@@ -6,8 +6,9 @@ The block plan was reviewed against the requirements by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets
 across corners and boundaries, clock and power plans, and the design's own
 hazards. A second review of the plan added four cases (S1 to S4) on resets and
-framing. Every finding below held, and each was fixed before or while the RTL
-was written. The last column names the test or run that covers it. Bench runs
+framing. Every finding of section 1 held, and each was fixed before or while
+the RTL was written. Section 4 gives the review of the five-column grade. The
+last column names the test or run that covers it. Bench runs
 are those of the top-level testbench, and unit benches are in the unit test
 folder.
 
@@ -112,3 +113,43 @@ reset because the full flag is cleared. The review noted that one entry needs
 pairs only two cycles apart, so the specification's spacing of at least five
 leaves margin.
 
+
+4 Review of the five-column grade
+=================================
+
+The five-column grade, section 16 of the specification, was reviewed from the
+requirements and the specification alone before its outline was frozen. The
+cases worked were the pair spacing of 5 cycles against the one-entry output
+stage at every phase of a pair, the stall and reset rules, the high-fanout nets
+against the SLVT cap, the cell count and area against the outline, the
+schedule and latency, and the port budgets. The findings are listed below.
+
+====  ==============================================  ========  ==================================================  ===================================================
+ID    Failing case                                    Severity  Fix                                                 Covered by
+====  ==============================================  ========  ==================================================  ===================================================
+G1    A 2,160-line frame is 68 rows of whole tiles,   high      None in the RTL, which is frozen and meets the      Specification section 16.2 (whole-tile figures),
+      8,160 tiles, so at 30 frames a tile comes                 requirements' rate of 20/C cycles a pixel. The      grade's bench at 4,096-cycle spacing
+      every 4,085 cycles against the 4,096 that the             specification gives the whole-tile figures and      (tile_cycles 4,096). No run at 4,085-cycle spacing
+      grade needs. The output start slips 11 cycles             the condition for the ISP: a frame of at least      was made
+      a tile and the input buffers fill after about             8,160 tile periods, or a clock of at least
+      300 tiles. The four-column block at 4K24 falls            1.0027 GHz. A half-height tile mode for the last
+      14 cycles a tile short in the same way                    row of tiles was proposed and is not built
+G2    The cell ceiling of 126,000 cannot fail inside  low       None. The ceiling is a locked limit of the grade.   Floorplan check (starting utilization 54.3% of the
+      the frozen outline: at 126,000 cells the                  The outline is frozen, and the floorplan check      grade's netlist)
+      starting utilization would be 85%                         reports the starting utilization of the netlist
+G3    The fifth column's layer weights and scales     low       No RTL fault: the fifth column's PEs and            Synthesized netlist of the grade (register names),
+      and every upper requantizer's layer scales                requantizers build only the logit slots 2 to 6,     mutation check at five columns
+      would be flops that serve no function                     and upper requantizers share their partner's
+                                                                scales. Section 16.3 now says so
+G4    The grade's macro positions were not given,     low       Section 16.7 gives the positions of the grade's     Floorplan check (order, west edge, channels,
+      so its floorplan could not be checked                     layout beside the block's                           centring) on both levels
+====  ==============================================  ========  ==================================================  ===================================================
+
+The output stage, the stall and reset rules, the latency of 21 cycles against
+22 and the outline arithmetic were recomputed with no fault. Four points could
+not be shown from the documents: the depth of the raw-window storage at
+C = 5, the storage of the last pair's differences at the end of phase C, the
+stall path's slack at the wider core and the growth of the worst row-broadcast
+load from 55 to 76. The first two are exercised bit-exact by the grade's bench
+and the softmax unit bench at C = 5, and the last two are measured on the
+grade's layout by the stall report and the sign-off timing.

@@ -28,6 +28,7 @@ names below are fixed for the RTL, the constraints and sign-off.
 Item                           Name
 =============================  ==============================================
 Level and sign-off             kpn
+Five-column grade              kpn_c5, section 16
 Top module                     kpn_top
 Clocks                         clk (core, 1.0 ns), pclk (APB, 10 ns)
 Resets                         rst_n (core), presetn (APB), both active low
@@ -37,6 +38,7 @@ Array sizing parameter         COLUMNS (C)
 
 COLUMNS is 4. The requirements accept values from 4 to 6, section 6.2 shows
 that only 4 and 5 are useful, and the trial synthesis of section 3.2 chose 4.
+The five-column grade of section 16 builds the same RTL at C = 5.
 Where a figure depends on C, the value for C = 4 is given first, with the
 value for C = 5 beside it where it helps.
 
@@ -1038,3 +1040,288 @@ Registers                       9,500
 Cell footprints                 8,128 um2
 Utilization at the start        54.2%
 ==============================  ==========================
+
+16 Five-column grade
+====================
+
+16.1 Grade
+----------
+
+The five-column grade is the same RTL built with COLUMNS = 5 for 4K30. It is
+the level kpn_c5, with an outline, layout and sign-off of its own. The top
+level takes C from the define KPN_COLUMNS, which is 4 unless given, and the
+grade's design description sets it to 5. The macros, ports, clocks, modes,
+constraints, scan, routing layers, IR-drop limit and Vt mix are those of the
+four-column block, and so are the timing and port targets of section 2. The
+targets that differ are given below.
+
+=============================  ======================  ======================
+Target                         kpn                     kpn_c5
+=============================  ======================  ======================
+Array columns (HWCFG)          4                       5
+Tile period                    5,120 cycles            at most 4,096 cycles
+Cycles per pixel               5.0                     4.0
+Cells                          at most 100,000         at most 126,000
+=============================  ======================  ======================
+
+The cell limit of the grade is about twice the 63,023 cells of the
+hierarchical trial synthesis at C = 5 (section 3.2).
+
+16.2 Schedule and output rate
+-----------------------------
+
+Only phase C changes with C. Its 25 logits of a pair take ceil(25/5) = 5
+cycles in place of 7, and phases A and B keep their 1,536 cycles, as section
+6.1 shows. The figures that follow are compared below.
+
+=================================  ====================  ====================
+Figure                             C = 4                 C = 5
+=================================  ====================  ====================
+Logit groups                       7                     5
+Cycles per pair in phase C         7                     5
+Phase C                            3,584 cycles          2,560 cycles
+Tile period                        5,120 cycles          4,096 cycles
+Cycles per output pixel            5.0                   4.0
+Output rate at 1.0 GHz             200 Mpix/s            250 Mpix/s
+Format and its pixel rate          4K24, 199.1 Mpix/s    4K30, 248.8 Mpix/s
+Cycles a tile at that pixel rate   5,144                 4,115
+Cycles a tile, whole-tile frames   5,106                 4,085
+Margin a tile, whole-tile frames   -14                   -11
+Output beats during phase C        one every 7 cycles    one every 5 cycles
+Output tile, then gap              3,584, 1,536 cycles   2,560, 1,536 cycles
+HWCFG                              0x00000784            0x00000585
+=================================  ====================  ====================
+
+4K30 is 3,840 x 2,160 pixels at 30 frames a second, which is 248,832,000
+pixels a second. Counted by pixels, a tile of 1,024 pixels arrives every
+4,115.2 cycles, and the grade needs 4,096, which meets the requirements' rate
+of 20/C cycles a pixel with 19 cycles a tile to spare. A downstream that raises tready only in answer to tvalid costs one
+stall cycle for every beat, 512 a tile, so the grade meets 4K30 only with
+m_axis_tready held high, as the tone mapper does.
+
+A frame is sent in whole tiles, however. 2,160 lines make 67.5 rows of
+tiles, and the loader drops a tile of fewer than 648 beats (section 8.1), so
+the last row of tiles is sent whole and a frame is 120 x 68 = 8,160 tiles. At
+4,096 cycles a tile and 30 frames a second that is 1,002.7 million cycles a
+second, 0.27% more than the clock gives, so a tile arrives every 4,085 cycles
+and the grade falls 11 cycles a tile behind. The four-column block at 4K24
+has the same shortfall, since 5,120 x 24 equals 4,096 x 30. Tiles that arrive
+less than 4,096 cycles apart are accepted, but the output start then slips by
+the difference (section 7.1) and the input buffers fill, so the ISP must give
+a frame at least 8,160 tile periods or run the block on a clock of at least
+1.0027 GHz. The Basilisk-KPN design review, section 4, keeps this as finding
+G1.
+
+16.3 Array and high-fanout nets
+-------------------------------
+
+The array has 8 rows and 5 columns, 40 PEs in place of 32, and 10
+requantizers in place of 8. Logit j goes to group j div 5 and column j mod 5,
+so the five groups fill all 25 slots and no result is dropped. The PEs of
+columns 0 to 3 hold 7 weights, the 2 layer weights and 5 logit weights,
+against 9 at C = 4. Phases A and B use 4 columns at either width, so the
+fifth column's PEs and requantizers hold only the 5 logit weights and scales,
+and that column is idle for 1,536 of the 4,096 cycles of a tile.
+
+The softmax expands the taps of a pair one kernel row a cycle over five
+cycles. At C = 5 the next pair enters that stage in the following cycle, so
+the stage has no idle cycle in phase C. The differences of a pair wait in
+three storage stages in place of two, because the last kernel row waits 11
+cycles for its expand stage, more than two pair periods at C = 5.
+
+Each of the eight row broadcasts, 7 bits wide, drives the multipliers of 5
+PEs. The loads of the row broadcasts and of the stall were counted in the
+synthesized netlists of the two levels, from the same RTL and synthesis
+settings. The stall was followed from the ready flop, whose only use is the
+stall, through combinational cells to the first clock-gate enable, macro
+enable or register input. Each row-broadcast bit was followed from its row
+register through buffers and inverters to the first other cell input. The
+counts are given below.
+
+=========================================  ==========  ==========  ========
+Load                                       C = 4       C = 5       Change
+=========================================  ==========  ==========  ========
+Clock-gate enables reached by the stall    110         113         +3
+Macro enables reached by the stall         5           5           0
+Register inputs reached by the stall       55          55          0
+Registers behind those clock gates         8,280       8,814       +534
+Row-broadcast loads, all 56 bits           2,743       3,453       +710
+Row-broadcast loads per bit                44 to 55    55 to 76
+=========================================  ==========  ==========  ========
+
+The three added enables are the gates of the fifth array column and of its two
+requantizers, four in all, less two group gates of the softmax, plus its third
+storage gate. The register inputs are those of the tile loader, the wrappers'
+read flags, the weight port's issue flag and the output stage's full flag. At
+C = 4 the 170 endpoints agree with the 172 of the release layout in the run
+record "Stall paths and worst endpoints", which adds the scan input of the
+next flop in the chain and s_axis_tready.
+
+The stall thus gains 3 endpoints, under 2%, and its buffer tree, six cells with
+three SLVT in the release layout, changes little. The row broadcasts gain a
+quarter more loads spread over a wider array, and their buffer trees, built
+during placement as in section 13, grow with them. Both are small against the
+SLVT cap of 25% of cells. The release layout held 9.5% SLVT cells, as the
+Basilisk-KPN release 1.0 datasheet gives, and the synthesized netlists hold
+16.2% at C = 4 and 17.9% at C = 5. The Vt mix check measures the share in the
+grade's layout.
+
+16.4 Output stage at five-cycle spacing
+---------------------------------------
+
+At C = 5 a pair reaches the output stage every 5 unstalled cycles, two fewer
+than at C = 4 and the shortest spacing of any accepted C. The one-entry stage
+of section 8.2 is safe at this spacing. It needs pairs only two unstalled
+cycles apart, as the Basilisk-KPN design review, section 3, notes, because a
+beat can wait without a stall only in the cycle after it entered. In any later
+cycle a waiting beat means that tready was low in the cycle before, so ready_q
+is low, the block stalls and no pair can arrive. The table below follows a
+beat B1 that enters in cycle n, with tready falling in cycle n+1 and rising in
+cycle n+3.
+
+=====  ======  =======  ======  =====  ==================================
+Cycle  tready  ready_q  full_q  stall  Output stage
+=====  ======  =======  ======  =====  ==================================
+n      1       1        0       0      takes B1
+n+1    0       1        1       0      B1 waits, first unstalled cycle
+n+2    0       0        1       1      B1 waits, block holds
+n+3    1       0        1       1      B1 leaves, block holds
+n+4    1       1        0       0      empty, second unstalled cycle
+n+5    1       1        0       0      empty, third unstalled cycle
+n+6    1       1        0       0      empty, fourth unstalled cycle
+n+7    1       1        0       0      takes B2, fifth unstalled cycle
+=====  ======  =======  ======  =====  ==================================
+
+Only a pair in cycle n+1 would overwrite B1, so five-cycle spacing leaves
+three cycles of margin. The design review worked pairs 5 apart in simulation
+and in bounded proofs, and the periphery unit bench drives the stage with
+pairs at least 5 cycles apart under random and long stalls. At C = 5 both
+backpressure runs and the lazy_ready run of the bench passed bit-exact, with
+no beat lost or repeated.
+
+16.5 Latency
+------------
+
+The steps of section 7.2 do not depend on C, so a pixel reaches the output
+port 21 cycles after its last logit at either width, against the limit of 22.
+The output start is 2 cycles earlier at C = 5, because the first pair's last
+logit group comes after 5 cycles of phase C in place of 7. The figures are
+given below. Those at C = 5 come from the paced run of the grade's bench and
+from the unit benches at C = 5.
+
+======================================  =======  =======  ====================
+Figure                                  C = 4    C = 5    Run
+======================================  =======  =======  ====================
+Last input beat to first output beat    1,578    1,576    paced bench run
+Latency spread over tiles               0        0        paced bench run
+Compute start to first logit group      1,548    1,548    core unit bench
+Last logit to kernel apply register     20       20       softmax unit bench
+Last logit to output port               21       21       softmax unit bench
+                                                          and one register
+======================================  =======  =======  ====================
+
+The output start stays constant as long as each tile's last beat comes at
+least 4,096 cycles after the previous tile's last beat (section 7.1).
+
+16.6 Cells and area
+-------------------
+
+Both levels were synthesized flat from the same RTL with the frozen synthesis
+settings. The figures are compared below, with areas in um2.
+
+=============================  ==========  ==========  ==============
+Figure                         C = 4       C = 5       Change
+=============================  ==========  ==========  ==============
+Cells after synthesis          55,619      58,514      +2,895 (+5.2%)
+Registers                      9,500       10,034      +534
+Clock gates                    123         126         +3
+Standard-cell area             7,974.4     8,483.3     +508.9
+Cell footprints                8,128.0     8,636.9     +508.9 (+6.3%)
+Macro area                     9,097.2     9,097.2     0
+=============================  ==========  ==========  ==============
+
+Synthesis reports 17,071.6 um2 and 17,580.5 um2 with the macros. The cell
+footprints are the LEF areas of the netlist's standard cells, which the
+floorplan check counts for the starting utilization. The sign-off command
+counts 55,614 cells for the current four-column netlist (section 15). The
+hierarchical trial of section 3.2 gave 63,023 cells at C = 5, 4,438 more than
+at C = 4, where the flat netlists differ by 2,895.
+
+16.7 Outline
+------------
+
+The outline is derived from the grade's synthesized netlist by the rule that
+section 15 applies to the block, 54% utilization at an aspect ratio of 1.6,
+long from west to east. The core area is (8,636.9 + 9,097.2) / 0.54 =
+32,840.8 um2. Its height is the square root of that area over 1.6, 143.267 um,
+or 530.6 rows of 0.27 um, rounded to a whole number of eight-row groups, 528
+rows or 142.56 um. Its width is 1.6 times the unrounded height, 229.227 um,
+rounded to 4,245 sites of 0.054 um, 229.23 um. The die adds a margin of
+2.16 um on every side. The two outlines are compared below.
+
+=========================  ==================  ==================
+Quantity                   kpn                 kpn_c5
+=========================  ==================  ==================
+Core width x height        226.26 x 140.40 um  229.23 x 142.56 um
+Core area                  31,767 um2          32,679 um2
+Aspect ratio               1.612               1.608
+Utilization at the start   54.2%               54.3%
+Die width x height         230.58 x 144.72 um  233.55 x 146.88 um
+Die area                   33,370 um2          34,304 um2
+Memory row height          84.00 um            84.00 um
+Logic band height          56.40 um            58.56 um
+=========================  ==================  ==================
+
+The grade's layout settings hold this outline and otherwise equal the block's,
+with the same halos, channels, pin layers and spans, routing layers, scan
+chains, placement density and clock tree settings. The same layout scripts
+place the macro row, the channels, the pins and the power grid from these
+settings, in the order and on the edges of sections 11 and 12. The clocks, the
+port budgets and the clock tree budgets of section 13 are unchanged, and the
+grade's limits equal the block's in every clock and port entry. The seven clk
+scan chains take the 534 added registers.
+
+The wider core moves the feature-map pair east by 1.5 um, so that it stays
+centred, and the weight memory with it. The input buffers keep their places
+at the west edge, the gap between u_ib1 and u_fm0 grows from 7.4 to 8.9 um,
+and the rows east of u_wm from 35.2 to 36.6 um. The positions of the grade's
+layout are given below, measured from the west core edge. The floorplan check
+holds the order, the west edge, the channels and the centring for both
+levels.
+
+========  ===========  ================  ================
+Instance  Pins facing  kpn x (um)        kpn_c5 x (um)
+========  ===========  ================  ================
+u_ib0     east         0.00 to 16.72     0.00 to 16.72
+u_ib1     west         40.72 to 57.44    40.72 to 57.44
+u_fm0     east         64.85 to 98.10    66.37 to 99.62
+u_fm1     west         128.14 to 161.39  129.60 to 162.85
+u_wm      west         174.37 to 191.09  175.88 to 192.60
+========  ===========  ================  ================
+
+16.8 Verification
+-----------------
+
+The grade is verified with the block's benches. The testbench reads C from
+HWCFG, so the same bench and cases run at C = 5. The unit benches of the core
+and the softmax are built at C = 4 and at C = 5 and run with and without
+random stalls, and the periphery bench does not depend on C. The runs at
+C = 5 are summarized below.
+
+=========================  =============================================  ===========================
+Run                        Result                                         Made by
+=========================  =============================================  ===========================
+Bench, eleven runs on RTL  all passed, array_columns 5, tile_cycles       the grade's sign-off
+                           4,096, tile_latency 1,576, latency_spread 0,   configuration, design and
+                           3,136 input-buffer reads in every tile         bench checks
+Core unit bench, C = 5     passed, bit-exact logits and window rows,      unit benches
+                           tile cycles 4,096
+Softmax unit bench, C = 5  passed, bit-exact, logit_latency 20            unit benches
+Periphery unit bench       passed                                         unit benches
+=========================  =============================================  ===========================
+
+The grade is signed off by the installed signoff command with the grade's
+sign-off configuration. It has the block's modes, constraints, macro models,
+scan and crossing declarations, and the targets of this section. Of its checks,
+the design and bench checks were run for this section. The checks of
+netlists, timing, layout, power, DRC and LVS need the grade's layout.
