@@ -240,8 +240,11 @@ unit:
 # CI runs, for each level side by side, the function checks, the flow
 # through placement with its equivalence proof, the early sign-off on the
 # placed DEF and the project's own checks that need no routed layout.
+# The levels run side by side with CI_THREADS each.
+CI_THREADS ?= 7
+
 ci:
-	$(MAKE) --output-sync=recurse -j $(words $(LEVELS)) $(CI_LEVELS)
+	$(MAKE) --output-sync=recurse -j $(words $(LEVELS)) $(CI_LEVELS) THREADS=$(CI_THREADS)
 	$(MAKE) unit
 
 $(CI_LEVELS): ci-%:
