@@ -127,24 +127,36 @@ $(BUILD)/kpn_top.gds: $(BUILD)/12_final.def flow/merge_gds.py
 # ------------------------------------------------------------------------------
 # Each corner's timing view comes from a session that has only that corner
 # loaded, so that no corner's clock-to-output leaks into the other.
-# The standalone SDC of each mode carries plain port budgets in place of the
-# project's reference registers, for a timer without the sign-off procedures.
+# The standalone SDC of each mode and corner carries plain port budgets in
+# place of the project's reference registers, for a timer without the sign-off
+# procedures. It is made from the hand-off netlist and the corner's SPEF in a
+# timer session of that corner alone, so the views come first. SDCs of an
+# earlier build are removed, because every SDC in the views is made here.
 views: $(BUILD)/kpn_top.gds
 	@mkdir -p $(VIEWS_DIR) $(BUILD)/logs
+	rm -f $(VIEWS_DIR)/*.sdc
+	@date +%s > $(BUILD)/logs/views.start
 	VIEW_CORNER=ss $(call run_layout,views)
 	mv $(BUILD)/logs/views.log $(BUILD)/logs/views_ss.log
 	VIEW_CORNER=tt $(call run_layout,views)
 	mv $(BUILD)/logs/views.log $(BUILD)/logs/views_tt.log
 	VIEW_CORNER=ff $(call run_layout,views)
 	mv $(BUILD)/logs/views.log $(BUILD)/logs/views_ff.log
-	SDC_MODE=func $(call run_layout,standalone_sdc)
-	mv $(BUILD)/logs/standalone_sdc.log $(BUILD)/logs/standalone_sdc_func.log
-	SDC_MODE=shift $(call run_layout,standalone_sdc)
-	mv $(BUILD)/logs/standalone_sdc.log $(BUILD)/logs/standalone_sdc_shift.log
+	for corner in ss tt ff; do \
+	    for mode in func shift; do \
+	        log=$(BUILD)/logs/standalone_sdc_$${mode}_$$corner.log; \
+	        env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(abspath $(BUILD)) VIEW_CORNER=$$corner SDC_MODE=$$mode \
+	            SDC_FILE=$(abspath $(SDC_FUNC)) SDC_SHIFT_FILE=$(abspath $(SDC_SHIFT)) \
+	            openroad -threads $(THREADS) -no_splash -exit flow/standalone_sdc.tcl > $$log 2>&1 \
+	            || { echo "standalone SDC $$mode $$corner failed, see $$log"; exit 1; }; \
+	    done; \
+	done
 	cp $(BUILD)/kpn_top.gds $(VIEWS_DIR)/kpn_top.gds
+	@echo "views $$(( $$(date +%s) - $$(cat $(BUILD)/logs/views.start) )) s" >> $(BUILD)/logs/times.txt
 
 # Each Liberty view and each standalone SDC read once in a fresh timer
-# session, the SDC beside the project's own on the same netlist and SPEF
+# session, the SDC beside the project's own on the same netlist and SPEF at
+# the same corner
 .PHONY: views-readback
 views-readback:
 	python3 scripts/views_readback.py --views $(VIEWS_DIR) --out $(BUILD)/readback \

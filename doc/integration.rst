@@ -22,8 +22,8 @@ Liberty    timing model of the block, one for each corner (SS at 0.63 V and
            100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C)
 Netlist    routed Verilog netlist, with the SRAM macros as instances
 SPEF       parasitics of the routed block, one for each corner
-SDC        standalone block constraints, one for each mode (func and shift),
-           described in section 3.2
+SDC        standalone block constraints, one for each mode (func and shift)
+           and corner, described in section 3.2
 =========  ===================================================================
 
 The macros are the kit's ASAP7 SRAM macros (fakeram_256x128, fakeram7_256x256
@@ -130,44 +130,57 @@ constant.
 The project's own constraints count each budget from the clock's mean arrival
 at the block's registers. When they are read, procedures of the sign-off flow
 find a reference register near the mean on the layout's clock tree. The ISP
-integration team has neither, so the hand-off carries one standalone SDC for
-each mode, kpn_top_func.sdc and kpn_top_shift.sdc, which ``make views``
-generates from the routed layout with its extracted parasitics. They hold plain numbers,
-keep the sections of the project's constraints and the written reason of
-every exception, and name their generator in their header.
+integration team has neither, so the hand-off carries a standalone SDC for
+each mode and corner, kpn_top_MODE_CORNER.sdc (kpn_top_func_ss.sdc to
+kpn_top_shift_ff.sdc), which ``make views`` generates from the hand-off
+netlist and the SPEF of that corner. They hold plain numbers, keep the
+sections of the project's constraints and the written reason of every
+exception, and name their generator in their header.
 
-In each budget the reference register's arrival is added to the input delays
-and taken from the output delays, so that every delay counts from the clock
-edge at the port. The arrival depends on the corner. A -max delay takes the
-late arrival at SS, where setup is judged, and a -min delay the early arrival
-at FF, where hold is judged. Each figure is therefore exact at the corner where
-it is judged, rounded by at most 0.1 ps to the tighter side. At the other
-corner the input budgets are tighter than the project's and the output budgets
-looser, so the standalone files must not be used for setup at FF or hold at
-SS. The arrivals below come from the layout of the record run, run record 09,
-on commit 53042e9, and change with every layout.
+In each budget the reference register's arrival at the file's corner is added
+to the input delays and taken from the output delays, so that every delay
+counts from the clock edge at the port. A -max delay takes the late arrival
+and a -min delay the early one, as the timer reads a reference pin. Each file
+is therefore exact for setup and hold at its own corner, rounded by at most
+0.1 ps to the tighter side, and must be used at that corner only. The clk
+arrival moves by 80 to 100 ps between SS and FF, and a file read at another
+corner misjudges the port slacks by about as much.
 
-=====  ============================================================================================  =======  ========
-Clock  Reference register                                                                            SS late  FF early
-=====  ============================================================================================  =======  ========
-clk    ``u_core.u_mac_array.g_column[0].g_row[1].g_upper.u_pe.g_slot[2].g_own.weight_q[0]$_DFF_P_``  234.4    115.3
-pclk   ``u_apb.u_command.read_word_q[37]$_SDFF_PP0_``                                                158.9    80.2
-=====  ============================================================================================  =======  ========
+Each file is made in an OpenROAD session that loads its own corner alone,
+because with several corners loaded a clock latency can mix them. The session
+reads the project's constraints with the same timer as the sign-off. In the
+layout tool the sign-off procedures fall back to public timer commands and
+pick another register near the mean, whose arrivals put the port slacks at SS
+up to 1.4 ps away from the project's. The reference
+registers and their rising arrivals below, in ps, come from ``make views`` on
+the released layout of run record "10 Release run" (commit abbf7f3), and
+change with every layout.
+
+=====  ======  ==================================================================================================  =====  =====
+Clock  Corner  Reference register                                                                                  Early  Late
+=====  ======  ==================================================================================================  =====  =====
+clk    SS      ``u_core.u_window_gen.g_stored[4].pixels_q[30]$_DFF_P_``                                            197.3  233.7
+clk    TT      ``u_core.u_mac_array.g_column[0].g_row[5].g_lower.u_pe.g_slot[0].g_own.weight_q[3]$_DFF_P_``        144.1  170.1
+clk    FF      ``u_softmax.tap_q[135]$_DFF_P_``                                                                    115.6  134.9
+pclk   SS      ``u_apb.u_command.read_word_q[57]$_SDFF_PP0_``                                                      132.0  159.0
+pclk   TT      ``u_apb.u_command.read_word_q[25]$_SDFF_PP0_``                                                      98.8   117.4
+pclk   FF      ``u_apb.u_command.read_word_q[19]$_SDFF_PP0_``                                                      80.1   94.5
+=====  ======  ==================================================================================================  =====  =====
 
 The delays of the standalone files that result are given below in ps.
 
-============================  ======  =======  ======  ======
-Ports                         Budget  Mode     -max    -min
-============================  ======  =======  ======  ======
-s_axis inputs                 400     func     634.5   115.2
-s_axis_tready                 400     func     165.6   -115.3
-m_axis_tready                 450     func     684.5   115.2
-m_axis outputs                450     func     215.6   -115.3
-APB inputs                    5000    both     5158.9  80.2
-APB outputs                   5000    both     4841.2  -80.3
-clk inputs, scan_en on clk    5000    shift    5234.5  115.2
-clk outputs                   5000    shift    4765.6  -115.3
-============================  ======  =======  ======  ======
+==========================  ======  =====  =======  =======  =======  =======  =======  =======
+Ports                       Budget  Mode   SS -max  SS -min  TT -max  TT -min  FF -max  FF -min
+==========================  ======  =====  =======  =======  =======  =======  =======  =======
+s_axis inputs               400     func   633.7    197.2    570.2    144.1    535.0    115.5
+s_axis_tready               400     func   166.4    -197.3   229.9    -144.2   265.1    -115.6
+m_axis_tready               450     func   683.7    197.2    620.2    144.1    585.0    115.5
+m_axis outputs              450     func   216.4    -197.3   279.9    -144.2   315.1    -115.6
+APB inputs                  5000    both   5159.1   132.0    5117.5   98.7     5094.6   80.1
+APB outputs                 5000    both   4841.0   -132.1   4882.6   -98.8    4905.5   -80.2
+clk inputs, scan_en on clk  5000    shift  5233.7   197.2    5170.2   144.1    5135.0   115.5
+clk outputs                 5000    shift  4766.4   -197.3   4829.9   -144.2   4865.1   -115.6
+==========================  ======  =====  =======  =======  =======  =======  =======  =======
 
 The standalone files keep the BUFx4_ASAP7_75t_R driver and the 10 fF load of
 every port, as the project's constraints have them, for timing the block on
@@ -176,47 +189,97 @@ model would count it into every arc. The clocks are propagated, since the
 netlist holds the block's clock tree. The netlist is written without tap and
 fill cells, which carry no timing.
 
-Each standalone file was read once in a fresh OpenSTA session with the
-hand-off netlist, the SPEF of the corner and the kit's libraries at SS and at
-FF, and the project's constraints were read in a session of their own on the
-same netlist and SPEF (``make views-readback``). No line was printed while
-either file was read, so every object was matched. check_setup gave the same
-findings for both. In func mode these are the ten reset and scan inputs, which
-are bounded by set_max_delay instead of an input delay, and twelve endpoints
-behind them. The port slacks below come from the views of the record run, run
-record 09, on commit 53042e9, in ps.
+``make views-readback`` reads each standalone file once in a fresh OpenSTA
+session with the hand-off netlist, the SPEF of the file's corner and the kit's
+libraries of that corner, and the project's constraints in a session of their
+own on the same netlist, SPEF and libraries. It fails when a line is printed
+while a file is read, as for an unmatched object, when a session or report
+section is missing, when check_setup findings differ between the two files,
+and when a worst port slack, setup or hold, differs from the project's by more
+than 0.5 ps. The tolerance covers the rounding of the budgets (at most 0.1 ps)
+and a reference register that the two timers pick differently among registers
+equally near the mean (0.2 ps below). A reference register picked by the
+layout tool is 1.4 ps off, and the SS file read at FF 52 to 99 ps.
 
-======  ==============  ============  ============  ============  ============
-Mode    Ports           Setup at SS   Setup at SS   Hold at FF    Hold at FF
-                        (project)     (standalone)  (project)     (standalone)
-======  ==============  ============  ============  ============  ============
-func    s_axis inputs   146.6         145.8         32.1          31.9
-func    s_axis_tready   138.0         138.8         122.4         122.5
-func    m_axis_tready   264.7         263.9         34.8          34.5
-func    m_axis outputs  131.1         131.9         69.0          69.1
-func    APB inputs      3864.6        3864.8        28.2          28.3
-func    APB outputs     4544.0        4543.8        68.0          67.8
-shift   s_axis inputs   4546.6        4545.8        32.1          31.9
-shift   s_axis_tready   4538.0        4538.8        122.4         122.5
-shift   m_axis_tready   4714.7        4713.9        34.8          34.5
-shift   m_axis outputs  4722.3        4723.1        69.0          69.1
-shift   APB inputs      3864.6        3864.8        28.2          28.3
-shift   APB outputs     4606.3        4606.1        68.0          67.8
-shift   scan inputs     3752.6        3752.8        19.1          18.9
-shift   scan outputs    4651.8        4652.5        90.5          90.6
-======  ==============  ============  ============  ============  ============
+The port slacks below, in ps, come from ``make views-readback`` on the views
+of the same run. No line was printed while either file was read, so every
+object was matched. check_setup gave the same findings for both. In func mode
+these are the ten reset and scan inputs, which are bounded by set_max_delay
+instead of an input delay, and twelve endpoints behind them. The largest
+difference was 0.21 ps. At FF the read-back's timer, which has no layout
+database, counts the clock pins of the five memories into the mean and picks
+``u_loader.slot1_q[17]$_DFF_P_`` for clk, whose early arrival is 0.16 ps below
+that of the generator's register.
 
-The two files agree within 0.8 ps. The difference arises because a session
-that reads the project's constraints at one corner alone picks another
-register near the mean than the generator, which loads both layout corners. At
-the other corner the standalone files read hold at SS down to -27.1 ps on the
-scan inputs and -6.7 ps on the s_axis inputs, and the output budgets there are
-about 80 to 100 ps looser than the project's, which is why those checks are
-not judged with them.
+======  ======  ==============  =========  ============  =========  ============
+Mode    Corner  Ports           Setup      Setup         Hold       Hold
+                                (project)  (standalone)  (project)  (standalone)
+======  ======  ==============  =========  ============  =========  ============
+func    SS      s_axis inputs   146.6      146.6         75.3       75.3
+func    SS      s_axis_tready   138.0      138.0         247.1      247.1
+func    SS      m_axis_tready   264.7      264.7         78.8       78.8
+func    SS      m_axis outputs  131.1      131.1         151.7      151.7
+func    SS      APB inputs      3864.6     3864.6        61.6       61.6
+func    SS      APB outputs     4544.0     4544.0        144.5      144.4
+func    TT      s_axis inputs   275.6      275.6         47.5       47.5
+func    TT      s_axis_tready   265.6      265.6         169.0      168.9
+func    TT      m_axis_tready   347.7      347.6         48.5       48.5
+func    TT      m_axis outputs  246.7      246.7         99.1       99.0
+func    TT      APB inputs      4238.9     4238.9        38.9       38.8
+func    TT      APB outputs     4687.9     4687.9        95.6       95.6
+func    FF      s_axis inputs   343.5      343.6         32.1       32.2
+func    FF      s_axis_tready   338.7      338.5         122.4      122.2
+func    FF      m_axis_tready   392.0      392.1         34.8       34.8
+func    FF      m_axis outputs  312.7      312.5         69.0       68.8
+func    FF      APB inputs      4442.6     4442.5        28.2       28.2
+func    FF      APB outputs     4765.0     4765.0        68.0       67.9
+shift   SS      s_axis inputs   4546.6     4546.6        75.3       75.3
+shift   SS      s_axis_tready   4538.0     4538.0        247.1      247.1
+shift   SS      m_axis_tready   4714.7     4714.7        78.8       78.8
+shift   SS      m_axis outputs  4722.3     4722.3        151.7      151.7
+shift   SS      APB inputs      3864.6     3864.6        61.6       61.6
+shift   SS      APB outputs     4606.3     4606.3        144.5      144.4
+shift   SS      scan inputs     3752.6     3752.6        55.0       54.9
+shift   SS      scan outputs    4651.8     4651.7        174.4      174.4
+shift   TT      s_axis inputs   4675.6     4675.6        47.5       47.5
+shift   TT      s_axis_tready   4665.6     4665.6        169.0      168.9
+shift   TT      m_axis_tready   4797.7     4797.6        48.5       48.5
+shift   TT      m_axis outputs  4805.2     4805.2        99.1       99.0
+shift   TT      APB inputs      4238.9     4238.9        38.9       38.8
+shift   TT      APB outputs     4727.1     4727.1        95.6       95.6
+shift   TT      scan inputs     4151.3     4151.2        32.9       32.9
+shift   TT      scan outputs    4744.6     4744.6        121.9      121.8
+shift   FF      s_axis inputs   4743.5     4743.6        32.1       32.2
+shift   FF      s_axis_tready   4738.7     4738.5        122.4      122.2
+shift   FF      m_axis_tready   4842.0     4842.1        34.8       34.8
+shift   FF      m_axis outputs  4850.9     4850.7        69.0       68.8
+shift   FF      APB inputs      4442.6     4442.5        28.2       28.2
+shift   FF      APB outputs     4793.1     4793.0        68.0       67.9
+shift   FF      scan inputs     4370.7     4370.6        19.1       19.2
+shift   FF      scan outputs    4796.4     4796.2        90.5       90.3
+======  ======  ==============  =========  ============  =========  ============
 
-The three Liberty views were also read back, each in a fresh OpenSTA session,
-from the same run. The figures below count from the clk pin, so they include the block's clock
-insertion delay, with a 10 fF load on m_axis_tvalid. They fall from SS to TT
+The read-back was seen to fail on two planted faults, each read back by
+scripts/views_readback.py from a copy of the views. In the first, the -min
+delay of the s_axis inputs in kpn_top_func_ff.sdc was raised by 1 ps, and
+kpn_top_shift_tt.sdc named scan_out[9] in place of scan_out[6]. The read-back
+printed the lines below and exited with 1.
+
+::
+
+    FAIL shift_tt_standalone: read_sdc: Warning 366: kpn_top_shift_tt.sdc line 67, port 'scan_out[9]' not found.
+    FAIL shift tt: check_setup differs between project and standalone SDC
+    FAIL func ff s_axis_in: hold slack 33.21 ps with the standalone SDC, 32.14 ps with the project's, more than 0.5 ps apart
+    READBACK FAIL
+
+In the second, kpn_top_func_ss.sdc stood in place of kpn_top_func_ff.sdc, and
+all twelve port slacks at FF failed, 52 to 99 ps away from the project's. The
+hold slack of the m_axis outputs read -12.9 ps there, against 69.0 ps under
+the project's constraints.
+
+The three Liberty views of the same run were also read back, each in a fresh
+OpenSTA session. The figures below count from the clk pin, so they include the
+block's clock insertion delay, with a 10 fF load on m_axis_tvalid. They fall from SS to TT
 to FF, as expected.
 
 ===========================  =====  =====  =====
@@ -266,7 +329,7 @@ reset pins as its reset tree requires and exclude these arcs, or meet them,
 which costs nothing but margin. The scan inputs carry no data in func mode. The
 clk-to-pclk paths lie inside the block, so leaving out their exceptions changes
 no arc at the ports. The shift-mode budgets of the scan ports are in the
-standalone shift SDC, not in the views, which are written in func mode.
+standalone shift SDCs, not in the views, which are written in func mode.
 
 4 Stream contract
 =================

@@ -1,31 +1,54 @@
 # ==============================================================================
-# standalone_sdc.tcl : one mode's hand-off SDC with plain budgets
+# standalone_sdc.tcl : one mode's hand-off SDC at one corner
 # ==============================================================================
 
-source $::env(FLOW_DIR)/setup.tcl
+set mode       $::env(SDC_MODE)
+set corner     $::env(VIEW_CORNER)
+set project    [dict get [dict create func $::env(SDC_FILE) shift $::env(SDC_SHIFT_FILE)] $mode]
+set build      $::env(BUILD_DIR)
+set views      $build/views
+set platform   $::env(PLATFORM_DIR)
+set lib_folder $platform/lib/NLDM
+set tag        [string toupper $corner]
 
-set mode    $::env(SDC_MODE)
-set project [dict get [dict create func $::env(SDC_FILE) shift $::env(SDC_SHIFT_FILE)] $mode]
-set views   $build/views
-file mkdir $views
-
-# The reference register and its arrival are taken on the routed layout with
-# extracted wires and both layout corners loaded, as at the final stage.
-if {[dict keys $corners] ne {ss ff}} {
-    error "standalone_sdc.tcl needs the ss and ff corners, not [dict keys $corners]"
+# ------------------------------------------------------------------------------
+# Hand-off netlist and parasitics at one corner
+# ------------------------------------------------------------------------------
+# One corner is loaded, because with several a clock latency can mix corners.
+foreach vt {LVT RVT SLVT} {
+    read_liberty $lib_folder/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_folder/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty $lib_folder/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_folder/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_folder/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
-read_stage 12_final
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeram_256x64} {
+    read_liberty $lib_folder/$macro.lib
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeram_256x64} {
+    read_lef $platform/lef/$macro.lef
+}
+read_verilog $views/kpn_top.v
+link_design kpn_top
+set spef $views/kpn_top_$corner.spef
+read_spef $spef
+
+# The session runs in OpenROAD, whose timer reads the project constraints as
+# at sign-off. The layout tool lacks the timer commands that the sign-off
+# procedures use, and there they pick another register near the mean, whose
+# arrivals put the port slacks at SS up to 1.4 ps away from the project's.
 set ::clock_tree_built 1
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/12_final.spef
-}
 read_sdc $project
 
 # ------------------------------------------------------------------------------
 # Reference registers
 # ------------------------------------------------------------------------------
 # The timer writes each port budget with the register that it counts from.
-set timer_sdc $build/logs/standalone_sdc_$mode.timer.sdc
+set timer_sdc $build/logs/standalone_sdc_${mode}_$corner.timer.sdc
 write_sdc $timer_sdc
 set written [open $timer_sdc]
 set references {}
@@ -37,18 +60,17 @@ while {[gets $written line] >= 0} {
 close $written
 file delete $timer_sdc
 
-# Rising-edge arrival at the reference pin, early and late, at one corner
-proc reference_arrival {pin corner side} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 6 [get_pins $pin] }
+# Rising-edge arrival at the reference pin, early and late
+proc reference_arrival {pin side} {
+    with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising arrival at $pin at $corner: $text"
+        error "no rising arrival at $pin: $text"
     }
     return [set $side]
 }
 
 # OpenSTA reads a reference pin on the side of the check: the late arrival
-# for -max delays and the early one for -min delays. Setup is judged at SS and
-# hold at FF, so each side takes its arrival from that corner.
+# for -max delays and the early one for -min delays.
 set arrival {}
 dict for {clock pins} $references {
     if {[dict size $pins] != 1} {
@@ -56,8 +78,8 @@ dict for {clock pins} $references {
     }
     set pin [lindex [dict keys $pins] 0]
     dict set arrival $clock pin $pin
-    dict set arrival $clock max [reference_arrival $pin ss late]
-    dict set arrival $clock min [reference_arrival $pin ff early]
+    dict set arrival $clock max [reference_arrival $pin late]
+    dict set arrival $clock min [reference_arrival $pin early]
 }
 
 # Budget from the clock edge in place of the reference arrival, rounded by
@@ -76,31 +98,30 @@ set input [open $project]
 set lines [split [string trimright [read $input] \n] \n]
 close $input
 
-set name  kpn_top_$mode.sdc
+set tag   [string toupper $corner]
+set name  kpn_top_${mode}_$corner.sdc
 set rule  "# [string repeat = 78]"
 set source_name [file tail [file dirname $project]]/[file tail $project]
-set output [list $rule "# $name : standalone $mode mode constraints of kpn_top" $rule \
+set output [list $rule "# $name : standalone $mode mode constraints of kpn_top at $tag" $rule \
     "# Generated by flow/standalone_sdc.tcl from $source_name and the" \
-    "# routed layout (12_final.odb with 12_final.spef). Edits are lost when the" \
+    "# hand-off views (kpn_top.v with [file tail $spef]). Edits are lost when the" \
     "# views are built again."]
 
 # Port budgets, after the units line of the project banner
 set budgets [list "" \
     "# The project constraints count each port budget from the clock's mean arrival" \
     "# at the block's registers, through a reference register near the mean. Here" \
-    "# that register's arrival is folded into the budget, which then counts from the" \
-    "# clock edge at the port: it is added to input delays and taken from output" \
-    "# delays. Every -max delay uses the register's late arrival at SS, where setup" \
-    "# is judged, and every -min delay its early arrival at FF, where hold is judged," \
-    "# so each is exact at that corner against this register. At the other corner" \
-    "# the input budgets are tighter than the project's and the output budgets" \
-    "# looser, so setup is judged at SS and hold at FF with this file. Values are" \
+    "# that register's arrival at $tag is folded into the budget, which then counts" \
+    "# from the clock edge at the port. It is added to input delays and taken from" \
+    "# output delays, the late arrival in -max delays and the early one in -min" \
+    "# delays, as the timer reads a reference pin. The file is exact for setup and" \
+    "# hold at $tag only, and every other corner has its own file. Values are" \
     "# rounded by up to 0.1 ps to the tighter side." \
     "#" \
-    [format "#   %-5s  %8s  %8s  %s" Clock "SS late" "FF early" "Reference register clock pin"]]
+    [format "#   %-5s  %8s  %8s  %s" Clock "Early" "Late" "Reference register clock pin"]]
 dict for {clock values} $arrival {
     lappend budgets [format "#   %-5s  %8.3f  %8.3f  %s" $clock \
-        [dict get $values max] [dict get $values min] [dict get $values pin]]
+        [dict get $values min] [dict get $values max] [dict get $values pin]]
 }
 
 set skip_blank 0

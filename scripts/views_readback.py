@@ -4,14 +4,16 @@
 # ==============================================================================
 import argparse
 import os
+import re
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views_readback.tcl")
-LIBERTY_CORNERS = ["ss", "tt", "ff"]
+CORNERS = ["ss", "tt", "ff"]
 FIGURES = ["clk_to_m_axis_tvalid_late", "clk_to_m_axis_tvalid_early",
            "s_axis_tvalid_setup", "s_axis_tvalid_hold"]
+CLOCKS = ["clk", "pclk"]
 
 # Port groups reported in each mode
 GROUPS = {
@@ -21,29 +23,42 @@ GROUPS = {
 }
 PROJECT_SDC = {"func": "constraints/kpn_func.sdc", "shift": "constraints/kpn_shift.sdc"}
 
+# A standalone port slack may differ from the project's by the rounding of
+# its budgets (up to 0.1 ps) and by a reference register that this timer picks
+# apart from the generator's among registers equally near the mean (0.2 ps at
+# FF). A wrong corner or side, or a register picked by the layout tool, puts
+# it a picosecond or more away.
+TOLERANCE_PS = 0.5
+
+
+def standalone_sdc(arguments, mode, corner):
+    return os.path.abspath(os.path.join(arguments.views, f"kpn_top_{mode}_{corner}.sdc"))
+
 
 def run(session, arguments):
     name, environment = session
     log = os.path.join(arguments.out, name + ".log")
     env = dict(os.environ, VIEWS_DIR=os.path.abspath(arguments.views), OUT_DIR=os.path.abspath(arguments.out),
-               PLATFORM_DIR=arguments.platform, **environment)
+               PLATFORM_DIR=arguments.platform, SESSION=name, **environment)
     with open(log, "w") as handle:
-        status = subprocess.run(["sta", "-no_splash", "-exit", SCRIPT], env=env, stdout=handle,
-                                stderr=subprocess.STDOUT, timeout=1800).returncode
+        try:
+            status = subprocess.run(["sta", "-no_splash", "-exit", SCRIPT], env=env, stdout=handle,
+                                    stderr=subprocess.STDOUT, timeout=1800).returncode
+        except subprocess.TimeoutExpired:
+            status = "timeout"
     with open(log) as handle:
         return name, status, handle.read().splitlines()
 
 
 def sessions(arguments):
-    for corner in LIBERTY_CORNERS:
+    for corner in CORNERS:
         yield "liberty_" + corner, {"READBACK": "liberty", "CORNER": corner}
     for mode in GROUPS:
-        for corner in ("ss", "ff"):
+        for corner in CORNERS:
             yield f"{mode}_{corner}_project", {"READBACK": "sdc", "CORNER": corner, "CLOCK_TREE_BUILT": "1",
                                                "SDC": os.path.abspath(PROJECT_SDC[mode])}
             yield f"{mode}_{corner}_standalone", {"READBACK": "sdc", "CORNER": corner,
-                                                  "SDC": os.path.abspath(os.path.join(arguments.views,
-                                                                                      f"kpn_top_{mode}.sdc"))}
+                                                  "SDC": standalone_sdc(arguments, mode, corner)}
 
 
 def between(lines, step):
@@ -55,6 +70,10 @@ def between(lines, step):
     return lines[begin[0] + 1:end[0]]
 
 
+def slack_text(value):
+    return f"{'none':>9s}" if value is None else f"{value:9.1f}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
@@ -64,12 +83,16 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
+    failures = []
+    report = []
+    for mode in GROUPS:
+        for corner in CORNERS:
+            if not os.path.isfile(standalone_sdc(arguments, mode, corner)):
+                failures.append(f"{mode} {corner}: no standalone SDC {standalone_sdc(arguments, mode, corner)}")
+
     with ThreadPoolExecutor(arguments.jobs) as pool:
         results = {name: (status, lines) for name, status, lines in
                    pool.map(lambda session: run(session, arguments), list(sessions(arguments)))}
-
-    failures = []
-    report = []
 
     # Sessions
     for name, (status, lines) in results.items():
@@ -78,22 +101,22 @@ def main():
 
     # Liberty figures
     figures = {}
-    for corner in LIBERTY_CORNERS:
+    for corner in CORNERS:
         status, lines = results["liberty_" + corner]
         for line in lines:
             if line.startswith("READBACK FIGURE "):
                 _, _, key, value = line.split()
                 figures[(corner, key)] = float(value)
     report.append("Liberty views (ps), from the clk pin, 10 fF load")
-    report.append(f"  {'figure':30s}" + "".join(f"{corner.upper():>9s}" for corner in LIBERTY_CORNERS))
+    report.append(f"  {'figure':30s}" + "".join(f"{corner.upper():>9s}" for corner in CORNERS))
     for key in FIGURES:
-        values = [figures.get((corner, key)) for corner in LIBERTY_CORNERS]
+        values = [figures.get((corner, key)) for corner in CORNERS]
         if None in values:
             failures.append(f"liberty: no figure {key} at every corner")
             continue
         report.append(f"  {key:30s}" + "".join(f"{value:9.1f}" for value in values))
     for key in ("clk_to_m_axis_tvalid_late", "clk_to_m_axis_tvalid_early", "s_axis_tvalid_setup"):
-        values = [figures.get((corner, key)) for corner in LIBERTY_CORNERS]
+        values = [figures.get((corner, key)) for corner in CORNERS]
         if None not in values and not values[0] > values[1] > values[2]:
             failures.append(f"liberty: {key} does not fall from SS to TT to FF: {values}")
 
@@ -118,7 +141,7 @@ def main():
     report.append("")
     report.append("Findings of check_setup -verbose, project and standalone SDC")
     for mode in GROUPS:
-        for corner in ("ss", "ff"):
+        for corner in CORNERS:
             project = printed.get((f"{mode}_{corner}_project", "CHECK")) or []
             standalone = printed.get((f"{mode}_{corner}_standalone", "CHECK")) or []
             same = "same" if project == standalone else "DIFFERENT"
@@ -129,38 +152,78 @@ def main():
                 report.extend("    project:    " + line for line in project if line not in standalone)
                 report.extend("    standalone: " + line for line in standalone if line not in project)
 
+    # Reference registers, as the project constraints chose them in this timer
+    # and as the standalone SDC names them in its header
+    report.append("")
+    report.append("Reference registers and their rising arrival (ps), project session and standalone header")
+    report.append(f"  {'mode':6s}{'corner':8s}{'clock':6s}{'source':12s}{'early':>10s}{'late':>10s}  pin")
+    for mode in GROUPS:
+        for corner in CORNERS:
+            name = f"{mode}_{corner}_project"
+            found = {}
+            for line in results[name][1]:
+                if line.startswith("READBACK REFERENCE "):
+                    _, _, clock, early, late, pin = line.split(maxsplit=5)
+                    found[(clock, "project")] = (float(early), float(late), pin)
+            if os.path.isfile(standalone_sdc(arguments, mode, corner)):
+                with open(standalone_sdc(arguments, mode, corner)) as handle:
+                    for line in handle:
+                        match = re.match(r"#\s+(\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(\S+/\S+)$", line)
+                        if match and match.group(1) in CLOCKS:
+                            clock, early, late, pin = match.groups()
+                            found[(clock, "standalone")] = (float(early), float(late), pin)
+            for clock in CLOCKS:
+                for source in ("project", "standalone"):
+                    if (clock, source) not in found:
+                        failures.append(f"{mode} {corner}: no reference register for {clock} in the {source} "
+                                        f"{'session' if source == 'project' else 'SDC header'}")
+                        continue
+                    early, late, pin = found[(clock, source)]
+                    report.append(f"  {mode:6s}{corner.upper():8s}{clock:6s}{source:12s}{early:10.3f}{late:10.3f}"
+                                  f"  {pin}")
+
     # Port slacks
     slacks = {}
     for name, (status, lines) in results.items():
         for line in lines:
             if line.startswith("READBACK PORTS "):
                 _, _, group, setup, hold = line.split()
-                slacks[(name, group)] = (setup, hold)
+                slacks[(name, group)] = tuple(None if value == "none" else float(value) for value in (setup, hold))
+    worst = 0.0
     for mode, groups in GROUPS.items():
-        report.append("")
-        report.append(f"Port slacks (ps), {mode} mode: setup at SS, hold at FF")
-        report.append(f"  {'group':14s}{'setup proj':>12s}{'setup sdc':>12s}{'hold proj':>12s}{'hold sdc':>12s}")
-        for group in groups:
-            row = []
-            for corner, index in (("ss", 0), ("ff", 1)):
-                for kind in ("project", "standalone"):
-                    value = slacks.get((f"{mode}_{corner}_{kind}", group), ("none", "none"))[index]
-                    if value == "none":
-                        failures.append(f"{mode}: no {'setup' if index == 0 else 'hold'} path for {group} "
-                                        f"at {corner} with the {kind} SDC")
-                        row.append(f"{'none':>12s}")
-                    else:
-                        row.append(f"{float(value):12.1f}")
-            report.append(f"  {group:14s}" + "".join(row))
-        report.append(f"Port slacks (ps), {mode} mode, other corner: setup at FF, hold at SS")
-        report.append(f"  {'group':14s}{'setup proj':>12s}{'setup sdc':>12s}{'hold proj':>12s}{'hold sdc':>12s}")
-        for group in groups:
-            row = []
-            for corner, index in (("ff", 0), ("ss", 1)):
-                for kind in ("project", "standalone"):
-                    value = slacks.get((f"{mode}_{corner}_{kind}", group), ("none", "none"))[index]
-                    row.append(f"{value:>12s}" if value == "none" else f"{float(value):12.1f}")
-            report.append(f"  {group:14s}" + "".join(row))
+        for corner in CORNERS:
+            report.append("")
+            report.append(f"Port slacks (ps), {mode} mode at {corner.upper()}, project and standalone SDC")
+            report.append(f"  {'group':14s}{'setup proj':>11s}{'setup sdc':>11s}{'diff':>7s}"
+                          f"{'hold proj':>11s}{'hold sdc':>11s}{'diff':>7s}")
+            for group in groups:
+                row = f"  {group:14s}"
+                for index, check in enumerate(("setup", "hold")):
+                    values = []
+                    for kind in ("project", "standalone"):
+                        name = f"{mode}_{corner}_{kind}"
+                        if (name, group) not in slacks:
+                            failures.append(f"{name}: no port report for {group}")
+                            values.append(None)
+                            continue
+                        value = slacks[(name, group)][index]
+                        if value is None:
+                            failures.append(f"{name}: no {check} path for {group}")
+                        values.append(value)
+                    project, standalone = values
+                    if None in values:
+                        row += f"  {slack_text(project)}  {slack_text(standalone)}{'':>7s}"
+                        continue
+                    difference = standalone - project
+                    worst = max(worst, abs(difference))
+                    row += f"  {slack_text(project)}  {slack_text(standalone)}{difference:7.2f}"
+                    if abs(difference) > TOLERANCE_PS:
+                        failures.append(f"{mode} {corner} {group}: {check} slack {standalone:.2f} ps with the "
+                                        f"standalone SDC, {project:.2f} ps with the project's, more than "
+                                        f"{TOLERANCE_PS} ps apart")
+                report.append(row)
+    report.append("")
+    report.append(f"Largest difference {worst:.2f} ps, tolerance {TOLERANCE_PS} ps")
 
     summary = "\n".join(report)
     with open(os.path.join(arguments.out, "summary.txt"), "w") as handle:

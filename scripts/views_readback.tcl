@@ -87,6 +87,29 @@ puts "READBACK CHECK BEGIN"
 check_setup -verbose
 puts "READBACK CHECK END"
 
+# Reference registers that the project constraints chose, with their rising
+# arrival, early and late
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set timer_sdc $out/$::env(SESSION).timer.sdc
+    write_sdc $timer_sdc
+    set written [open $timer_sdc]
+    set references {}
+    while {[gets $written line] >= 0} {
+        if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+            dict set references $clock $pin 1
+        }
+    }
+    close $written
+    dict for {clock pins} $references {
+        foreach pin [dict keys $pins] {
+            with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
+            if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                puts "READBACK REFERENCE $clock $early $late $pin"
+            }
+        }
+    }
+}
+
 set groups {
     s_axis_in     from {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}
     s_axis_tready to   {s_axis_tready}
