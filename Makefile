@@ -184,8 +184,10 @@ clock-report: $(BUILD)/12_final.def
 	    grep -qx "CLOCK PASS" $(BUILD)/reports/clock_$$corner.log || exit 1; \
 	done
 
-# Stall paths from the registered m_axis_tready and the worst endpoints, in
-# one session per corner and mode
+# Stall paths from the registered m_axis_tready, the exceptions on them and
+# the worst endpoints, in one session per corner and mode. Each session
+# extracts the final DEF's wires itself, as the sign-off does, and does not
+# read the flow's SPEF.
 STALL_SDC_FUNC  ?= $(SDC_FUNC)
 STALL_SDC_SHIFT ?= $(SDC_SHIFT)
 STALL_THREADS   ?= 4
@@ -197,9 +199,9 @@ stall-report: $(BUILD)/12_final.def
 	    set -- $$session; \
 	    report=$(BUILD)/reports/stall_$$1_$$2.log; \
 	    echo "$$1 $$2 ($$3):"; \
-	    env DEF=$(BUILD)/12_final.def SPEF=$(BUILD)/12_final.spef SDC=$$3 PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$1 MODE=$$2 \
+	    env DEF=$(BUILD)/12_final.def SDC=$$3 PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$1 MODE=$$2 \
 	        openroad -threads $(STALL_THREADS) -no_splash -exit scripts/stall_report.tcl > $$report 2>&1; \
-	    grep -E "^(STALL|SRAM enable|clock-gate enable|pipeline hold|Session time)" $$report; \
+	    grep -E "^(STALL|SRAM enable|clock-gate enable|pipeline hold|worst|Session time)" $$report; \
 	    tail -n 1 $$report | grep -qx "STALL PASS" || { echo "STALL FAIL: $$1 $$2 did not pass, see $$report"; status=1; }; \
 	done; \
 	exit $$status

@@ -2,7 +2,7 @@
 # stall_report.tcl : stall net, stall paths and worst endpoints
 # ==============================================================================
 # Run as: openroad -exit scripts/stall_report.tcl
-# with DEF, SPEF, SDC, PLATFORM_DIR, CORNER (SS or FF) and MODE in the environment.
+# with DEF, SDC, PLATFORM_DIR, CORNER (SS or FF) and MODE in the environment.
 
 set corner  $::env(CORNER)
 set mode    $::env(MODE)
@@ -31,7 +31,26 @@ foreach macro {fakeram_256x128 fakeram7_256x256 fakeram_256x64} {
     read_lef $platform/lef/$macro.lef
 }
 read_def $::env(DEF)
-read_spef $::env(SPEF)
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# The wires are extracted here as in sign-off, by the timer's own extractor
+# with via resistances set. The flow's SPEF comes from the router's extractor
+# and holds about 10% more capacitance, which moves the slack by several ps.
+# The technology LEF gives the cut layers no resistance. The values are those
+# of the platform's RC settings, with V9 taken as V8.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+close [file tempfile spef .spef]
+write_spef $spef
+read_spef $spef
+file delete $spef
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
@@ -353,6 +372,380 @@ foreach class {"SRAM enable" "clock-gate enable" "pipeline hold" "scan input" "o
     puts [format "%-18s %9d  %16s  %15s  %s" $class [dict get $classes $class count] [ps $setup] [ps $hold] $worst]
 }
 
+set worst_stall {}
+foreach side {max min} {
+    set slacks [lmap class [dict keys $classes] {
+        if {![dict exists $classes $class $side]} continue
+        dict get $classes $class $side
+    }]
+    lappend worst_stall [ps [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : ""}]]
+}
+puts ""
+puts [format "%-34s %s setup, %s hold" "worst stall path (ps)" {*}$worst_stall]
+
+# ------------------------------------------------------------------------------
+# No exception held by the timer covers a path from the ready flop
+# ------------------------------------------------------------------------------
+section "Exceptions on the stall cone"
+
+# The worst path to an endpoint hides an exception on another path to it, so
+# each exception that the timer holds is judged on its own.
+
+# Cone of the ready flop through every arc, constants and disabled arcs included
+set cone_pins [dict create]
+set cone_cells [dict create]
+set cone_sinks [dict create]
+set cone_nets [dict create]
+set cone_masters [dict create]
+foreach pin [concat $flop_out [get_fanout -from $flop_out -flat -trace_arcs all]] {
+    dict set cone_pins [name_of $pin] 1
+    if {[$pin is_top_level_port]} continue
+    foreach net [get_nets -quiet -of_objects $pin] {
+        dict set cone_nets [name_of $net] 1
+    }
+    set cell [$pin instance]
+    dict set cone_cells [name_of $cell] 1
+    dict set cone_masters [ref_of $cell] 1
+    if {[get_property $pin direction] eq "input"} {
+        dict set cone_sinks [name_of $cell] 1
+    }
+}
+
+proc clocks_at {cell} {
+    set found {}
+    foreach pin [get_pins -of_objects $cell] {
+        foreach clock [get_property $pin clocks] {
+            lappend found [get_name $clock]
+        }
+    }
+    lsort -unique $found
+}
+set launch_clocks [clocks_at $flop]
+
+# Constraints as the timer holds them, read back by an interpreter that knows
+# only the commands below. Any other command stops the reading and fails.
+close [file tempfile held .sdc]
+write_sdc -no_timestamp $held
+set channel [open $held]
+set held_text [read $channel]
+close $channel
+file delete $held
+
+set objects {}
+proc object_handles {kind args} {
+    set handles {}
+    foreach name $args {
+        if {[string match -* $name]} {
+            error "get_$kind $name"
+        }
+        lappend ::objects [list $kind $name]
+        lappend handles @[expr {[llength $::objects] - 1}]
+    }
+    return $handles
+}
+
+set commands {}
+proc read_command {command args} {
+    lappend ::commands [list $command $args]
+}
+
+set harmless {
+    current_design create_clock set_propagated_clock set_clock_uncertainty
+    set_clock_latency set_clock_transition set_timing_derate set_input_delay
+    set_output_delay set_driving_cell set_input_transition set_load
+    set_max_transition set_max_capacitance set_max_fanout set_units
+    set_operating_conditions set_wire_load_mode group_path
+}
+set exceptions {set_false_path set_multicycle_path set_max_delay set_min_delay}
+set cuts {set_disable_timing set_case_analysis set_logic_zero set_logic_one set_logic_dc set_clock_groups}
+
+set reader [interp create -safe]
+foreach command [$reader eval {info commands}] {
+    if {$command ne "list"} {
+        $reader hide $command
+    }
+}
+foreach kind {pins ports clocks cells nets lib_cells} {
+    $reader alias get_$kind object_handles $kind
+}
+foreach command [concat $harmless $exceptions $cuts] {
+    $reader alias $command read_command $command
+}
+if {[catch {$reader eval $held_text} message]} {
+    fail "cannot read back the timer's constraints: $message"
+}
+interp delete $reader
+unset held_text
+
+# Kind and name of each object in one argument of a command
+proc objects_of {value} {
+    lmap word [concat {*}$value] {
+        if {![regexp {^@([0-9]+)$} $word -> index]} {
+            error "'$word' is no object"
+        }
+        lindex $::objects $index
+    }
+}
+
+proc resolve {object} {
+    lassign $object kind name
+    switch $kind {
+        pins    { set found [get_pins -quiet $name] }
+        ports   { set found [get_ports -quiet $name] }
+        cells   { set found [get_cells -quiet $name] }
+        nets    { set found [get_nets -quiet $name] }
+        clocks  { set found [get_clocks -quiet $name] }
+        default { error "get_$kind in an exception" }
+    }
+    if {[llength $found] != 1} {
+        error "get_$kind $name finds [llength $found] objects"
+    }
+    return [lindex $found 0]
+}
+
+# Output ports and the clocks of their output delays
+set output_clocks [dict create]
+foreach entry $commands {
+    lassign $entry command arguments
+    if {$command ne "set_output_delay"} continue
+    set at [lsearch -exact $arguments -clock]
+    if {$at < 0} continue
+    foreach clock [objects_of [lindex $arguments $at+1]] {
+        foreach port [objects_of [lindex $arguments end]] {
+            dict lappend output_clocks [lindex $port 1] [lindex $clock 1]
+        }
+    }
+}
+
+set capture_clocks {}
+foreach pin $reached_all {
+    if {[$pin is_top_level_port]} {
+        if {[dict exists $output_clocks [name_of $pin]]} {
+            lappend capture_clocks {*}[dict get $output_clocks [name_of $pin]]
+        }
+    } else {
+        lappend capture_clocks {*}[clocks_at [$pin instance]]
+    }
+}
+set capture_clocks [lsort -unique $capture_clocks]
+if {![llength $launch_clocks] || ![llength $capture_clocks]} {
+    fail "no launch or capture clock found for the stall cone"
+}
+puts [format "%-34s %s" "launch clock" [join $launch_clocks ", "]]
+puts [format "%-34s %s" "capture clocks" [join $capture_clocks ", "]]
+puts [format "%-34s %d pins, %d nets, %d cells" "stall cone" [dict size $cone_pins] [dict size $cone_nets] [dict size $cone_cells]]
+
+# Whether one object of an exception's -from, -through or -to meets the cone
+proc meets_cone {part object} {
+    set kind [lindex $object 0]
+    set found [resolve $object]
+    if {$kind eq "clocks"} {
+        set clock [get_name $found]
+        switch $part {
+            from    { return [expr {$clock in $::launch_clocks}] }
+            to      { return [expr {$clock in $::capture_clocks}] }
+            default { error "a clock in -through" }
+        }
+    }
+    set name [name_of $found]
+    switch $kind/$part {
+        cells/from {
+            return [expr {$name eq [name_of $::flop] || ([dict exists $::cone_cells $name] &&
+                          ![is_register $found] && ![is_macro $found] && ![is_clock_gate $found])}]
+        }
+        pins/from {
+            return [expr {[name_of [$found instance]] eq [name_of $::flop] || [dict exists $::cone_pins $name]}]
+        }
+        cells/through { return [dict exists $::cone_cells $name] }
+        cells/to      { return [dict exists $::cone_sinks $name] }
+        nets/from - nets/through - nets/to {
+            return [dict exists $::cone_nets $name]
+        }
+        default {
+            return [dict exists $::cone_pins $name]
+        }
+    }
+}
+
+proc any_meets {part value} {
+    foreach object [objects_of $value] {
+        if {[meets_cone $part $object]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc first_names {value} {
+    set names [lmap object [objects_of $value] { lindex $object 1 }]
+    set text [lindex $names 0]
+    if {[llength $names] > 1} {
+        append text " and [expr {[llength $names] - 1}] more"
+    }
+    return $text
+}
+
+# An exception covers a stall path when its -from is absent or holds the
+# ready flop, one of its pins, a cone gate or the launch clock, and each of
+# its -through and its -to meets the cone (a -to clock being a capture clock
+# of the cone). A cut covers one when a disabled arc, constant or clock
+# group lies on the cone or splits its launch and capture clocks.
+proc exception_covers {arguments} {
+    set parts {from {} through {} to {}}
+    set text {}
+    for {set at 0} {$at < [llength $arguments]} {incr at} {
+        set word [lindex $arguments $at]
+        switch -regexp -- $word {
+            {^-(rise_|fall_)?(from|through|to)$} {
+                set value [lindex $arguments [incr at]]
+                regexp {(from|through|to)$} $word part
+                dict lappend parts $part $value
+                lappend text $word [first_names $value]
+            }
+            {^-(setup|hold|start|end|rise|fall|ignore_clock_latency|reset_path)$} {
+                lappend text $word
+            }
+            {^-comment$} {
+                incr at
+            }
+            {^-?[0-9.]+(e[-+]?[0-9]+)?$} {
+                lappend text $word
+            }
+            default {
+                error "cannot judge '$word'"
+            }
+        }
+    }
+    foreach value [dict get $parts from] {
+        if {![any_meets from $value]} {
+            return ""
+        }
+    }
+    foreach value [dict get $parts through] {
+        if {![any_meets through $value]} {
+            return ""
+        }
+    }
+    foreach value [dict get $parts to] {
+        if {![any_meets to $value]} {
+            return ""
+        }
+    }
+    return [join $text]
+}
+
+proc cut_covers {command arguments} {
+    if {$command eq "set_clock_groups"} {
+        set groups {}
+        for {set at 0} {$at < [llength $arguments]} {incr at} {
+            set word [lindex $arguments $at]
+            switch -- $word {
+                -group   { lappend groups [lmap object [objects_of [lindex $arguments [incr at]]] { lindex $object 1 }] }
+                -name - -comment { incr at }
+                -asynchronous - -logically_exclusive - -physically_exclusive - -allow_paths {}
+                default  { error "cannot judge '$word'" }
+            }
+        }
+        foreach launch $::launch_clocks {
+            foreach capture $::capture_clocks {
+                if {$launch eq $capture} continue
+                set apart 0
+                if {[llength $groups] == 1} {
+                    set apart [expr {($launch in [lindex $groups 0]) != ($capture in [lindex $groups 0])}]
+                } else {
+                    set launch_groups [lsearch -all [lmap group $groups { expr {$launch in $group} }] 1]
+                    set capture_groups [lsearch -all [lmap group $groups { expr {$capture in $group} }] 1]
+                    if {[llength $launch_groups] && [llength $capture_groups]} {
+                        set apart 1
+                        foreach index $launch_groups {
+                            if {$index in $capture_groups} {
+                                set apart 0
+                            }
+                        }
+                    }
+                }
+                if {$apart} {
+                    return "-group $launch and $capture apart"
+                }
+            }
+        }
+        return ""
+    }
+    set value [lindex $arguments end]
+    foreach word [lrange $arguments 0 end-1] {
+        if {![regexp {^(-from|-to|[A-Za-z0-9_]+|[01X])$} $word]} {
+            error "cannot judge '$word'"
+        }
+    }
+    foreach object [objects_of $value] {
+        lassign $object kind name
+        if {$kind eq "lib_cells"} {
+            set hit [dict exists $::cone_masters [lindex [split $name /] end]]
+        } elseif {$kind eq "cells"} {
+            set hit [dict exists $::cone_cells [name_of [resolve $object]]]
+        } elseif {$kind in {pins ports}} {
+            set hit [dict exists $::cone_pins [name_of [resolve $object]]]
+        } else {
+            error "get_$kind in $command"
+        }
+        if {$hit} {
+            return "$name"
+        }
+    }
+    return ""
+}
+
+# No clock may start on the cone, and no port delay may sit inside it
+proc placed_on_cone {command arguments} {
+    switch $command {
+        create_clock                     { set kinds {pins ports} }
+        set_input_delay - set_output_delay { set kinds pins }
+        default                          { return "" }
+    }
+    foreach word $arguments {
+        if {![regexp {^@[0-9]+( @[0-9]+)*$} $word]} continue
+        foreach object [objects_of $word] {
+            if {[lindex $object 0] ni $kinds} continue
+            if {[dict exists $::cone_pins [name_of [resolve $object]]]} {
+                return [lindex $object 1]
+            }
+        }
+    }
+    return ""
+}
+
+set counts [dict create]
+set covering 0
+foreach entry $commands {
+    lassign $entry command arguments
+    dict incr counts $command
+    if {[catch {
+        if {$command in $exceptions} {
+            set found [exception_covers $arguments]
+        } elseif {$command in $cuts} {
+            set found [cut_covers $command $arguments]
+        } else {
+            set found [placed_on_cone $command $arguments]
+        }
+    } message]} {
+        fail "$command in the timer's constraints cannot be judged: $message"
+        continue
+    }
+    if {$found ne ""} {
+        incr covering
+        fail "$command $found covers a path from the ready flop"
+    }
+}
+
+puts [format "%-34s %d" "constraints read back" [llength $commands]]
+foreach command [concat $exceptions $cuts] {
+    if {[dict exists $counts $command]} {
+        puts [format "  %-32s %d" $command [dict get $counts $command]]
+    }
+}
+puts [format "%-34s %d" "covering a path from the flop" $covering]
+unset commands objects
+
 # ------------------------------------------------------------------------------
 # Stall net as built
 # ------------------------------------------------------------------------------
@@ -588,6 +981,11 @@ proc worst_endpoints {side count} {
     foreach {unit slacks} $units {
         puts [format "%-10s  %9d  %10s" $unit [llength $slacks] [ps [tcl::mathfunc::min {*}$slacks]]]
     }
+}
+
+section "Worst slack of the design"
+foreach side {max min} check {setup hold} {
+    puts [format "%-34s %s" "worst $check (ps)" [ps [sta::time_sta_ui [sta::worst_slack_cmd $side]]]]
 }
 
 if {$corner eq "SS"} {

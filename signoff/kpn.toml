@@ -138,7 +138,7 @@ name    = "multicycle_stall"
 build   = "echo 'set_multicycle_path 2 -setup -from [get_cells u_output.ready_q*]' >> constraints/kpn_func.sdc"
 command = "make -o $build/12_final.def stall-report BUILD=$build"
 says    = "STALL FAIL"
-needs   = ["$build/12_final.def", "$build/12_final.spef"]
+needs   = ["$build/12_final.def"]
 
 [[fault]]
 name    = "inverted_final_gate"
@@ -146,3 +146,10 @@ build   = "python3 tests/faults/invert_final_gate.py $build/12_final.v"
 command = "make -o $build/12_final.def -o $build/synth/kpn_top.v equiv-final BUILD=$build"
 says    = "EQUIV FAIL"
 needs   = ["$build/12_final.v", "$build/12_final.def", "$build/synth/kpn_top.v", "$build/synth/stages/*"]
+
+[[fault]]
+name    = "multicycle_stall_branch"
+build   = "echo 'source tests/faults/stall_branch_multicycle.tcl' >> constraints/kpn_func.sdc"
+command = "make -o $build/12_final.def stall-report BUILD=$build"
+says    = "covers a path from the ready flop"
+needs   = ["$build/12_final.def"]
