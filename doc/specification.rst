@@ -972,9 +972,14 @@ Vt mix check                        SLVT share of cells at most 25%
 Clock report                        insertion delay and skew of both clocks at
                                     SS and FF within the budgets of section 13
 Stall report                        the stall net as built and its slack to
-                                    every enable and hold, with no timing
-                                    exception of either mode on a path from
-                                    the ready flop (section 8.4)
+                                    every enable and hold, on wires extracted
+                                    as in sign-off, with no timing exception,
+                                    disabled arc or constant of either mode
+                                    on any path from the ready flop, whole or
+                                    in part (section 8.4)
+Final-netlist equivalence           the routed netlist after the ECO stage,
+                                    with scan held in func mode, is proved
+                                    equal to the RTL at every compare point
 ==================================  ===========================================
 
 14.4 Sign-off
