@@ -17,3 +17,21 @@ kpn,setup_slack_ns,0.012828
 kpn,synth_cells,55614
 kpn,timed_endpoints,49340
 kpn,wire_length_um,376346
+kpn_c5,bench_array_columns,5
+kpn_c5,bench_latency_spread,0
+kpn_c5,bench_tile_cycles,4096
+kpn_c5,bench_tile_latency,1576
+kpn_c5,cell_area_um2,10702.2
+kpn_c5,core_area_um2,32679
+kpn_c5,cycles_per_pixel_times_columns,20
+kpn_c5,die_area_um2,34303.8
+kpn_c5,excepted_endpoints,21062
+kpn_c5,exceptions,18
+kpn_c5,hold_slack_ns,0.019887
+kpn_c5,max_delays_ns,11
+kpn_c5,period_ns,1
+kpn_c5,power_mw,32.09
+kpn_c5,setup_slack_ns,0.01699
+kpn_c5,synth_cells,58509
+kpn_c5,timed_endpoints,52019
+kpn_c5,wire_length_um,406388
