@@ -152,9 +152,9 @@ reads the project's constraints with the same timer as the sign-off. In the
 layout tool the sign-off procedures fall back to public timer commands and
 pick another register near the mean, whose arrivals put the port slacks at SS
 up to 1.4 ps away from the project's. The reference
-registers and their rising arrivals below, in ps, come from ``make views`` on
-the released layout of run record "10 Release run" (commit abbf7f3), and
-change with every layout.
+registers and their rising arrivals below, in ps, come from ``make views`` in
+the release 1.0.1 run, run record "13 Release 1.0.1", whose layout equals that
+of release 1.0, and change with every layout.
 
 =====  ======  ==================================================================================================  =====  =====
 Clock  Corner  Reference register                                                                                  Early  Late
@@ -191,25 +191,25 @@ fill cells, which carry no timing.
 
 ``make views-readback`` reads each standalone file once in a fresh OpenSTA
 session with the hand-off netlist, the SPEF of the file's corner and the kit's
-libraries of that corner, and the project's constraints in a session of their
-own on the same netlist, SPEF and libraries. It fails when a line is printed
-while a file is read, as for an unmatched object, when a session or report
-section is missing, when check_setup findings differ between the two files,
-and when a worst port slack, setup or hold, differs from the project's by more
-than 0.5 ps. The tolerance covers the rounding of the budgets (at most 0.1 ps)
-and a reference register that the two timers pick differently among registers
-equally near the mean (0.2 ps below). A reference register picked by the
-layout tool is 1.4 ps off, and the SS file read at FF 52 to 99 ps.
+libraries of that corner. The project's constraints are read in an OpenROAD
+session of their own on the same netlist, SPEF and libraries, with the kit's
+LEF views, so that the sign-off procedures leave the macros' clock pins out of
+the mean and pick the reference register as at sign-off. The read-back fails
+when a line is printed while a file is read, as for an unmatched object, when
+a session or report section is missing, when check_setup findings differ
+between the two files, when a file's header names another reference register
+or arrival than the project's constraints give, and when a worst port slack,
+setup or hold, differs from the project's by more than 0.5 ps. The tolerance
+covers the rounding of the budgets (at most 0.1 ps). The SS file read at FF is
+52 to 99 ps off.
 
 The port slacks below, in ps, come from ``make views-readback`` on the views
-of the same run. No line was printed while either file was read, so every
-object was matched. check_setup gave the same findings for both. In func mode
-these are the ten reset and scan inputs, which are bounded by set_max_delay
-instead of an input delay, and twelve endpoints behind them. The largest
-difference was 0.21 ps. At FF the read-back's timer, which has no layout
-database, counts the clock pins of the five memories into the mean and picks
-``u_loader.slot1_q[17]$_DFF_P_`` for clk, whose early arrival is 0.16 ps below
-that of the generator's register.
+of the release 1.0.1 run, run record "13 Release 1.0.1". No line was printed
+while either file was read, so every object was matched. check_setup gave the
+same findings for both. In func mode these are the ten reset and scan inputs,
+which are bounded by set_max_delay instead of an input delay, and twelve
+endpoints behind them. Every reference register and arrival agreed, and the
+largest difference was 0.10 ps.
 
 ======  ======  ==============  =========  ============  =========  ============
 Mode    Corner  Ports           Setup      Setup         Hold       Hold
@@ -227,10 +227,10 @@ func    TT      m_axis_tready   347.7      347.6         48.5       48.5
 func    TT      m_axis outputs  246.7      246.7         99.1       99.0
 func    TT      APB inputs      4238.9     4238.9        38.9       38.8
 func    TT      APB outputs     4687.9     4687.9        95.6       95.6
-func    FF      s_axis inputs   343.5      343.6         32.1       32.2
-func    FF      s_axis_tready   338.7      338.5         122.4      122.2
-func    FF      m_axis_tready   392.0      392.1         34.8       34.8
-func    FF      m_axis outputs  312.7      312.5         69.0       68.8
+func    FF      s_axis inputs   343.7      343.6         32.3       32.2
+func    FF      s_axis_tready   338.5      338.5         122.2      122.2
+func    FF      m_axis_tready   392.1      392.1         34.9       34.8
+func    FF      m_axis outputs  312.5      312.5         68.8       68.8
 func    FF      APB inputs      4442.6     4442.5        28.2       28.2
 func    FF      APB outputs     4765.0     4765.0        68.0       67.9
 shift   SS      s_axis inputs   4546.6     4546.6        75.3       75.3
@@ -249,14 +249,14 @@ shift   TT      APB inputs      4238.9     4238.9        38.9       38.8
 shift   TT      APB outputs     4727.1     4727.1        95.6       95.6
 shift   TT      scan inputs     4151.3     4151.2        32.9       32.9
 shift   TT      scan outputs    4744.6     4744.6        121.9      121.8
-shift   FF      s_axis inputs   4743.5     4743.6        32.1       32.2
-shift   FF      s_axis_tready   4738.7     4738.5        122.4      122.2
-shift   FF      m_axis_tready   4842.0     4842.1        34.8       34.8
-shift   FF      m_axis outputs  4850.9     4850.7        69.0       68.8
+shift   FF      s_axis inputs   4743.7     4743.6        32.3       32.2
+shift   FF      s_axis_tready   4738.5     4738.5        122.2      122.2
+shift   FF      m_axis_tready   4842.1     4842.1        34.9       34.8
+shift   FF      m_axis outputs  4850.7     4850.7        68.8       68.8
 shift   FF      APB inputs      4442.6     4442.5        28.2       28.2
 shift   FF      APB outputs     4793.1     4793.0        68.0       67.9
-shift   FF      scan inputs     4370.7     4370.6        19.1       19.2
-shift   FF      scan outputs    4796.4     4796.2        90.5       90.3
+shift   FF      scan inputs     4370.7     4370.6        19.3       19.2
+shift   FF      scan outputs    4796.2     4796.2        90.3       90.3
 ======  ======  ==============  =========  ============  =========  ============
 
 The read-back was seen to fail on two planted faults, each read back by
@@ -275,7 +275,10 @@ printed the lines below and exited with 1.
 In the second, kpn_top_func_ss.sdc stood in place of kpn_top_func_ff.sdc, and
 all twelve port slacks at FF failed, 52 to 99 ps away from the project's. The
 hold slack of the m_axis outputs read -12.9 ps there, against 69.0 ps under
-the project's constraints.
+the project's constraints. In the third, the header of the five-column
+grade's kpn_top_func_tt.sdc named another clk register, and the read-back
+failed with ``FAIL func tt: clk reference ... in the SDC header, ... under the
+project's constraints``.
 
 The three Liberty views of the same run were also read back, each in a fresh
 OpenSTA session. The figures below count from the clk pin, so they include the

@@ -24,10 +24,9 @@ GROUPS = {
 PROJECT_SDC = {"func": "constraints/kpn_func.sdc", "shift": "constraints/kpn_shift.sdc"}
 
 # A standalone port slack may differ from the project's by the rounding of
-# its budgets (up to 0.1 ps) and by a reference register that this timer picks
-# apart from the generator's among registers equally near the mean (0.2 ps at
-# FF). A wrong corner or side, or a register picked by the layout tool, puts
-# it a picosecond or more away.
+# its budgets (up to 0.1 ps). A file made with another reference register near
+# the mean was seen 0.2 to 0.7 ps away, and a wrong corner or side is 50 ps or
+# more away.
 TOLERANCE_PS = 0.5
 
 
@@ -42,7 +41,8 @@ def run(session, arguments):
                PLATFORM_DIR=arguments.platform, SESSION=name, **environment)
     with open(log, "w") as handle:
         try:
-            status = subprocess.run(["sta", "-no_splash", "-exit", SCRIPT], env=env, stdout=handle,
+            timer = ["openroad", "-threads", "1"] if "CLOCK_TREE_BUILT" in environment else ["sta"]
+            status = subprocess.run(timer + ["-no_splash", "-exit", SCRIPT], env=env, stdout=handle,
                                     stderr=subprocess.STDOUT, timeout=1800).returncode
         except subprocess.TimeoutExpired:
             status = "timeout"
@@ -181,6 +181,11 @@ def main():
                     early, late, pin = found[(clock, source)]
                     report.append(f"  {mode:6s}{corner.upper():8s}{clock:6s}{source:12s}{early:10.3f}{late:10.3f}"
                                   f"  {pin}")
+                if (clock, "project") in found and (clock, "standalone") in found:
+                    project, standalone = found[(clock, "project")], found[(clock, "standalone")]
+                    if project[2] != standalone[2] or any(abs(a - b) > 0.001 for a, b in zip(project[:2], standalone[:2])):
+                        failures.append(f"{mode} {corner}: {clock} reference {standalone[2]} in the SDC header, "
+                                        f"{project[2]} under the project's constraints")
 
     # Port slacks
     slacks = {}

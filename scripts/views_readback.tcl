@@ -69,6 +69,19 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram_256x128 fakeram7_256x256 fakeram_256x64} {
     read_liberty $lib_folder/$macro.lib
 }
+# The project constraints are read as at sign-off, in a timer that knows the
+# macros from their LEF views, so that the reference registers near the mean
+# arrival leave the macros' clock pins out. The standalone constraints are
+# read by a timer that has the netlist alone.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro {fakeram_256x128 fakeram7_256x256 fakeram_256x64} {
+        read_lef $::env(PLATFORM_DIR)/lef/$macro.lef
+    }
+}
 read_verilog $views/kpn_top.v
 link_design kpn_top
 read_spef $views/kpn_top_$corner.spef
