@@ -518,3 +518,157 @@ The hand-off leaves the following out:
   output
 - constant output start under backpressure or with tiles closer than the
   sustained rate
+
+9 Five-column grade
+===================
+
+The five-column grade, kpn_c5, is the same block built with COLUMNS = 5 for
+4K30, in an outline of its own. Its views are built by ``make signoff`` under
+``build/kpn_c5/views`` with the same file names as the four-column block's,
+and its top module is also named kpn_top, so an ISP places one grade or the
+other. Everything in sections 1 to 8 holds for the grade except the figures
+below, which come from its record run, run record "12 Record run of kpn_c5",
+and the views of the same layout.
+
+9.1 Outline and pins
+--------------------
+
+The die is 233.55 x 146.88 um (34,304 um2), with the core 229.23 x 142.56 um
+inside a 2.16 um margin. The pins stand on the same edges and layers, in the
+same order, at the positions that the grade's LEF gives, and the memories
+stand in the same row along the north edge. The port budgets, clocks, modes
+and supply are those of section 2 and 3.
+
+9.2 Stream contract
+-------------------
+
+The grade computes one tile every 4,096 cycles, which is 4 cycles per pixel or
+250 Mpix/s at 1.0 GHz. HWCFG reads 0x00000585 (COLUMNS 5, ROWS 8, BEAT_PERIOD
+5), and an output pair leaves every 5 cycles during the output phase. The
+first output beat comes 1,576 cycles after a tile's last input beat, with a
+spread of 0 over tiles and gains, as long as m_axis_tready is held high and
+each tile's last beat comes at least 4,096 cycles after the previous one.
+
+A 4K30 frame sent as whole tiles is 8,160 tiles, one every 4,085 cycles at
+1.0 GHz, which is 11 cycles a tile fewer than the grade needs. Such a stream
+makes the output start slip and fills the input buffers after about 300
+tiles. The ISP must give a frame at least 8,160 tile periods, or clock the
+block at 1.0027 GHz or more, as the Basilisk-KPN specification, section 16.2,
+and the design review, finding G1, describe. The four-column block at 4K24
+falls short in the same way.
+
+9.3 Clock insertion and skew
+----------------------------
+
+The figures below come from the project's clock report on the grade's
+routed layout with extracted wires, over the registers of each clock.
+
+=====  ======  ==================  =========
+Clock  Corner  Insertion (ps)      Skew (ps)
+=====  ======  ==================  =========
+clk    SS      233.0 to 260.7      27.7
+pclk   SS      149.3 to 159.1      9.8
+clk    FF      133.3 to 152.7      19.4
+pclk   FF      83.1 to 90.5        7.5
+=====  ======  ==================  =========
+
+9.4 Standalone constraints
+--------------------------
+
+The grade has its own six standalone SDCs, made as section 3.2 describes. Their
+clk reference registers are u_core.u_window_gen.g_stored[4].pixels_q[11] at
+SS (arrival 209.1 to 248.8 ps), u_core.g_requant[4].u_lower.g_slot[2].g_own.mult_q[2]
+at TT (153.8 to 180.5 ps) and
+u_core.u_mac_array.g_column[2].g_row[5].g_lower.u_pe.product[7] at FF
+(122.6 to 144.1 ps). The read-back of the grade's views matched every object,
+gave the same check_setup findings and the same reference registers, and its
+largest difference was 0.10 ps. The port slacks below are in ps.
+
+======  ======  ==============  =========  ============  =========  ============
+Mode    Corner  Ports           Setup      Setup         Hold       Hold
+                                (project)  (standalone)  (project)  (standalone)
+======  ======  ==============  =========  ============  =========  ============
+func    SS      s_axis inputs   120.2      120.1         93.8       93.8
+func    SS      s_axis_tready   149.2      149.2         219.5      219.4
+func    SS      m_axis_tready   269.6      269.5         82.0       82.0
+func    SS      m_axis outputs  236.1      236.0         136.9      136.8
+func    SS      APB inputs      4122.7     4122.6        56.7       56.7
+func    SS      APB outputs     4547.9     4547.8        147.4      147.4
+func    TT      s_axis inputs   266.5      266.5         54.5       54.5
+func    TT      s_axis_tready   275.9      275.9         148.7      148.6
+func    TT      m_axis_tready   352.9      352.8         49.0       49.0
+func    TT      m_axis outputs  311.9      311.9         87.7       87.7
+func    TT      APB inputs      4413.8     4413.8        35.6       35.6
+func    TT      APB outputs     4691.7     4691.7        96.2       96.2
+func    FF      s_axis inputs   342.7      342.7         32.2       32.2
+func    FF      s_axis_tready   347.7      347.6         108.4      108.3
+func    FF      m_axis_tready   394.3      394.2         32.7       32.7
+func    FF      m_axis outputs  355.2      355.1         60.0       59.9
+func    FF      APB inputs      4569.0     4568.9        24.9       24.8
+func    FF      APB outputs     4769.9     4769.9        67.4       67.3
+shift   SS      s_axis inputs   4520.2     4520.1        93.8       93.8
+shift   SS      s_axis_tready   4549.2     4549.2        219.5      219.4
+shift   SS      m_axis_tready   4719.6     4719.5        82.0       82.0
+shift   SS      m_axis outputs  4718.6     4718.6        136.9      136.8
+shift   SS      APB inputs      4122.7     4122.6        56.7       56.7
+shift   SS      APB outputs     4605.1     4605.0        147.4      147.4
+shift   SS      scan inputs     3526.6     3526.5        62.9       62.9
+shift   SS      scan outputs    4626.2     4626.1        155.7      155.6
+shift   TT      s_axis inputs   4666.5     4666.5        54.5       54.5
+shift   TT      s_axis_tready   4675.9     4675.9        148.7      148.6
+shift   TT      m_axis_tready   4802.9     4802.8        49.0       49.0
+shift   TT      m_axis outputs  4797.9     4797.8        87.7       87.7
+shift   TT      APB inputs      4413.8     4413.8        35.6       35.6
+shift   TT      APB outputs     4729.4     4729.3        96.2       96.2
+shift   TT      scan inputs     3992.1     3992.0        37.2       37.2
+shift   TT      scan outputs    4727.5     4727.5        106.8      106.7
+shift   FF      s_axis inputs   4742.7     4742.7        32.2       32.2
+shift   FF      s_axis_tready   4747.7     4747.6        108.4      108.3
+shift   FF      m_axis_tready   4844.3     4844.2        32.7       32.7
+shift   FF      m_axis outputs  4843.9     4843.8        60.0       59.9
+shift   FF      APB inputs      4569.0     4568.9        24.9       24.8
+shift   FF      APB outputs     4797.3     4797.3        67.4       67.3
+shift   FF      scan inputs     4247.8     4247.8        21.0       20.9
+shift   FF      scan outputs    4784.9     4784.8        79.1       79.1
+======  ======  ==============  =========  ============  =========  ============
+
+The grade's Liberty views read back as given below, from the clk pin with a
+10 fF load on m_axis_tvalid.
+
+===========================  =====  =====  =====
+Figure (ps)                  SS     TT     FF
+===========================  =====  =====  =====
+clk to m_axis_tvalid, late   485.5  357.5  285.5
+clk to m_axis_tvalid, early  424.9  304.0  234.2
+s_axis_tvalid setup          202.0  124.2  84.4
+s_axis_tvalid hold           96.1   79.2   70.1
+===========================  =====  =====  =====
+
+9.5 Scan
+--------
+
+The grade's chains are given below. Chains 0 to 6 hold the 9,748 clk
+registers and chain 7 the 286 pclk registers.
+
+=====  =====  ======  ==================
+Chain  Clock  Flops   scan_out against
+                      scan_in
+=====  =====  ======  ==================
+0      clk    1,391   inverted
+1      clk    1,392   not inverted
+2      clk    1,392   not inverted
+3      clk    1,392   not inverted
+4      clk    1,397   inverted
+5      clk    1,392   not inverted
+6      clk    1,392   not inverted
+7      pclk   286     not inverted
+=====  =====  ======  ==================
+
+9.6 Power
+---------
+
+The sign-off power analysis of the grade at the slow corner, with the
+activity of the sustained workload, gives 32.1 mW for one instance, 23.2 mW of
+it in the macros and 1.3 mW of leakage, and a static IR drop of 0.66%
+(4.16 mV) on the worst rail. These are estimates on the same terms as section
+7.
