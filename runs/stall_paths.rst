@@ -350,5 +350,29 @@ command failed without the fault and the faults item ended in an error
 (``the command fails without the fault``). The fault was then changed to the
 form given in section 3. In the release run, run record 10, on the same
 layout, the sign-off command judged it caught (``the command exited with 2 and
-printed 'STALL FAIL'``). The branch fault of section 3 has not yet run inside
-the sign-off command.
+printed 'STALL FAIL'``). The branch fault of section 3 ran inside the sign-off
+command in the release 1.0.1 run, run record 13, which judged it caught
+(``the command exited with 2 and printed 'covers a path from the ready
+flop'``).
+
+8 Five-column grade
+===================
+
+``make stall-report LEVEL=kpn_c5`` on the grade's layout, that of run records
+11b and 12, ended in ``STALL PASS`` in all three sessions, with no exception,
+disabled arc or constant on the stall cone. The ready flop reaches 175
+endpoints, three more clock-gate enables than at kpn, as the specification,
+section 16.3, counts. The session's block figures equal the sign-off's: setup
++17.0 ps and hold +47.7 ps at SS func, hold +23.7 ps at FF func and +19.9 ps
+at FF shift. The stall slack by class is given below.
+
+==================  =========  ==============  ==============  ===============
+Class               Endpoints  Setup, SS func  Hold, FF func   Hold, FF shift
+                               (ps)            (ps)            (ps)
+==================  =========  ==============  ==============  ===============
+SRAM enable         5          +324.9          +81.7           +81.7
+clock-gate enable   113        +261.0          +123.5          +123.5
+pipeline hold       55         +235.1          +104.6          +104.6
+scan input          1          +774.4          +33.4           +33.4
+s_axis_tready       1          +203.7          +148.4          +148.4
+==================  =========  ==============  ==============  ===============
