@@ -986,7 +986,8 @@ Final-netlist equivalence           the routed netlist after the ECO stage,
 -------------
 
 Sign-off is the installed ``signoff`` command, configured for the level kpn
-with the limits of this specification. It checks the testbench on RTL and
+and for the five-column grade kpn_c5 (section 16) with the limits of this
+specification. It checks the testbench on RTL and
 netlists, coverage and mutants, equivalence, clock-domain crossings, timing in
 both modes at both corners with extracted parasitics and 5% OCV, port budgets,
 electrical rules, the layout, the power grid and static IR drop, and DRC and
@@ -997,8 +998,9 @@ sign-off on the placed design, and the equivalence of that netlist with the
 RTL. A full build from a clean checkout to GDS runs the whole sign-off and the
 project's own scripts.
 
-The figures of record come from the release run named in the README and in
-the run record "10 Release run". The timing of that routed layout on
+The figures of record come from the release runs named in the README and in
+the run records "13 Release 1.0.1" and "14 Release 1.1". The timing of the
+block's routed layout, which is that of release 1.0, on
 extracted wires is given below, at SS with 5% OCV and 30 ps setup uncertainty,
 and at FF with 10 ps hold uncertainty.
 
@@ -1166,10 +1168,9 @@ The stall thus gains 3 endpoints, under 2%, and its buffer tree, six cells with
 three SLVT in the release layout, changes little. The row broadcasts gain a
 quarter more loads spread over a wider array, and their buffer trees, built
 during placement as in section 13, grow with them. Both are small against the
-SLVT cap of 25% of cells. The release layout held 9.5% SLVT cells, as the
-Basilisk-KPN release 1.0 datasheet gives, and the synthesized netlists hold
-16.2% at C = 4 and 17.9% at C = 5. The Vt mix check measures the share in the
-grade's layout.
+SLVT cap of 25% of cells. The synthesized netlists hold 16.2% SLVT cells at
+C = 4 and 17.9% at C = 5, and the Vt mix check measured 9.5% in the block's
+layout and 9.9% in the grade's (Basilisk-KPN release datasheet).
 
 16.4 Output stage at five-cycle spacing
 ---------------------------------------

@@ -29,6 +29,8 @@ Run   Level   Record                      Stage         WNS (ps)   TNS (ps)  Hol
 11b   kpn_c5  11_c5_layout.rst            sign-off      +17.0      0         +19.9      4           0           19,799
 12    kpn_c5  12_c5_record.rst            sign-off      +17.0      0         +19.9      4           0           19,799
 13    kpn     13_release_1_0_1.rst        sign-off      +12.8      0         +18.8      8           0           19,177
+14    kpn     14_release_1_1.rst          sign-off      +12.8      0         +18.8      8           0           19,177
+14    kpn_c5  14_release_1_1.rst          sign-off      +17.0      0         +19.9      4           0           19,799
 ====  ======  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
 
 Runs 01 to 03 had the five-column RTL and runs 04 to 10 the four-column
@@ -37,7 +39,8 @@ the five-column grade, kpn_c5: run 11a failed the electrical check with 25
 scan-enable pins over the slew limit, and run 11b, after the limit repair of
 the ECO stage, passed every check that it ran. Run 12 is its record run from a clean clone.
 The layout is shown in kpn_c5_layout.png. Run 13 is the
-release 1.0.1 run of kpn, on the layout of run 10. Run 08 judged only the
+release 1.0.1 run of kpn, on the layout of run 10, and run 14 the release 1.1
+run of both levels. Run 08 judged only the
 timing checks of the sign-off, before the shift-mode hold ECO, and runs 09 and
 10 are whole sign-off runs from clean clones. The figures of runs 07a to 10 are the sign-off command's own, worst over
 both modes, with hold over all corners, and the DRC count is that of the

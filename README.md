@@ -6,46 +6,60 @@ with an 8-bit noise map on a 40-bit AXI4-Stream, predicts a normalized 5x5
 kernel for each of the 32x32 inner pixels with a fixed INT8 network of 140
 multiply-accumulates per pixel, applies the kernel to the raw pixels and sends
 the tile on a 24-bit AXI4-Stream. Weights for eight sensor-gain settings are
-loaded over APB. The block is a flat ASAP7 layout of about 55,000 cells and
-five SRAM macros, closed at 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV.
+loaded over APB. The block is a flat ASAP7 layout with five SRAM macros,
+closed at 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV, in two grades: kpn, with
+four array columns and about 55,000 cells, for 4K24, and kpn_c5, with five
+columns and about 58,000 cells, for 4K30.
 
-![Routed layout](runs/signoff_layout.png)
+![Routed layout of kpn](runs/signoff_layout.png)
 
 ## Targets and results
 
-The figures below come from the release run of `make signoff
-SIGNOFF_ARGS=--release` on commit abbf7f3, from a clean clone with an empty
-build folder, recorded in `runs/10_release.rst`. Setup is at SS with 30 ps of
-uncertainty and 5% derates, hold at FF and SS with 10 ps. Figures that rest on
-the SRAMs' typical-only timing and power views are estimates.
+The kpn figures come from the release 1.0.1 run of `make signoff LEVELS=kpn
+SIGNOFF_ARGS=--release` on commit 527d753 (`runs/13_release_1_0_1.rst`), on
+the layout of release 1.0. The kpn_c5 figures come from its record run on
+commit 1ffc11c (`runs/12_c5_record.rst`). The release 1.1 run of `make signoff
+SIGNOFF_ARGS=--release` on commit 68f0fed rebuilt both layouts byte for byte
+and judged both levels (`runs/14_release_1_1.rst`). Setup is at SS with 30 ps
+of uncertainty and 5% derates, hold at FF and SS with 10 ps. Figures that rest
+on the SRAMs' typical-only timing and power views are estimates.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +12.8 ps, TNS 0 (func, SS) | sign-off slack |
-| Hold | met at FF, 10 ps uncertainty | +24.0 ps func, +18.8 ps shift (FF); +50.4 ps func (SS) | sign-off slack |
-| APB clock | 100 MHz, asynchronous to clk | met; 784 crossings, all listed and checked | sign-off slack, crossings |
-| Port budgets | s_axis 400 ps, m_axis 450 ps, APB 5 ns, shift 5 ns | applied from the mean clock arrival; port skew 13.7 ps | sign-off sdc, clocks |
-| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF | sign-off slack |
-| Full scan, clock gating | every flop scanned, clock gates throughout | 9,500 flops in 8 chains; shift through every chain passes | scan shift simulation, floorplan and scan check |
-| Outline | frozen at RTL freeze: 1.6:1, long west to east, 54% at freeze | core 226.26 x 140.40 um, die 230.58 x 144.72 um = 33,370 um2 (goal at most 33,370); 54.2% starting utilization of the current netlist | floorplan check, sign-off goals |
-| Layers | signals to M7, M8 and M9 for power | signal wiring on M2 to M7 | sign-off routing, floorplan check |
-| Static IR drop | within 2.5% per rail | 1.00% (6.33 mV), estimate | sign-off ir |
-| Vt mix | SLVT at most 25% of cells | SLVT 9.5%, LVT 18.4%, RVT 72.1% | Vt mix check |
-| Throughput | 20/C cycles per pixel at an accepted C (4 to 6) | 5,120 cycles per tile at C = 4, so 20.0; 200 Mpix/s (4K24) | bench workload, sign-off goals |
-| Constant output start | the same for all tiles and gains | 1,578 cycles after the last input beat, spread 0 | bench paced, sign-off goals |
-| Logit to output | at most 22 cycles | 21 (20 to the kernel-apply register, 1 in the output stage) | softmax unit bench |
-| Backpressure | no beat lost or repeated, bit-exact | passes on two random seeds and a downstream that waits for tvalid | bench backpressure, lazy_ready |
-| Stall path | one cycle, no multicycle exception | worst setup slack from the ready flop +138.0 ps (s_axis_tready), +184.6 ps to clock-gate enables, +323.1 ps to SRAM enables (SS); no exception covers a path from the ready flop | stall report, sign-off slack |
-| Size | about 50,000 cells (estimate) | 55,614 cells after synthesis | sign-off size |
-| Power | no target | 31.3 mW on the workload, 23.2 mW of it in the macros, estimate | sign-off power |
-| Clock tree | budgets of the specification | clk insertion 216 to 246 ps, skew 30 ps (SS); 126 to 145 ps, 19 ps (FF) | clock report |
+| Target | Specification | kpn (4 columns) | kpn_c5 (5 columns) | Source |
+|---|---|---|---|---|
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +12.8 ps, TNS 0 (func, SS) | setup WNS +17.0 ps, TNS 0 (func, SS) | sign-off slack |
+| Hold | met at FF, 10 ps uncertainty | +24.0 ps func, +18.8 ps shift (FF); +50.4 ps func (SS) | +23.7 ps func, +19.9 ps shift (FF); +47.7 ps func (SS) | sign-off slack |
+| APB clock | 100 MHz, asynchronous to clk | met; 784 crossings, all listed and checked | met; 776 crossings, all listed and checked | sign-off slack, crossings |
+| Port budgets | s_axis 400 ps, m_axis 450 ps, APB 5 ns, shift 5 ns | applied from the mean clock arrival; port skew 13.7 ps | the same; port skew 13.1 ps | sign-off sdc, clocks |
+| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off slack |
+| Full scan, clock gating | every flop scanned, clock gates throughout | 9,500 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | scan shift simulation, floorplan and scan check |
+| Outline | 1.6:1, long west to east, 54% at freeze | core 226.26 x 140.40 um, die 33,370 um2 (goal at most 33,370); 54.2% at the start | core 229.23 x 142.56 um, die 34,304 um2 (goal at most 34,304); 54.3% at the start | floorplan check, sign-off goals |
+| Layers | signals to M7, M8 and M9 for power | signal wiring on M2 to M7 | signal wiring on M2 to M7 | sign-off routing, floorplan check |
+| Static IR drop | within 2.5% per rail | 1.00% (6.33 mV), estimate | 0.66% (4.16 mV), estimate | sign-off ir |
+| Vt mix | SLVT at most 25% of cells | SLVT 9.5%, LVT 18.4%, RVT 72.1% | SLVT 9.9%, LVT 19.1%, RVT 71.0% | Vt mix check |
+| Throughput | 20/C cycles per pixel at an accepted C (4 to 6) | 5,120 cycles per tile, 20.0; 200 Mpix/s (4K24) | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | bench workload, sign-off goals |
+| Constant output start | the same for all tiles and gains | 1,578 cycles after the last input beat, spread 0 | 1,576 cycles, spread 0 | bench paced, sign-off goals |
+| Logit to output | at most 22 cycles | 21 (20 to the kernel-apply register, 1 in the output stage) | 21 | softmax unit bench |
+| Backpressure | no beat lost or repeated, bit-exact | passes on two random seeds and a downstream that waits for tvalid | the same | bench backpressure, lazy_ready |
+| Stall path | one cycle, no multicycle exception | worst setup from the ready flop +144.6 ps (s_axis_tready), +199.5 ps to clock-gate enables, +336.7 ps to SRAM enables (SS); no exception, whole or in part | +203.7 ps, +261.0 ps, +324.9 ps; no exception | stall report, sign-off slack |
+| Hand-off netlist | equal to the RTL | final netlist proved at all 1,318 compare points | all 1,327 compare points proved | final-netlist equivalence |
+| Size | about 50,000 cells (estimate); kpn_c5 at most 126,000 | 55,614 cells after synthesis | 58,509 cells after synthesis | sign-off size |
+| Power | no target | 31.3 mW on the workload, 23.2 mW of it in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | sign-off power |
+| Clock tree | budgets of the specification | clk insertion 216 to 246 ps, skew 30 ps (SS); 126 to 145 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | clock report |
 
-The block is signed off: the release run ended with SIGNOFF PASS, with the
-lock compared, the record check judged and all eight planted faults caught,
-and every check of the project's own passed on the same build. Coverage is
-100% of lines and 98.9% of branches. The mutation check caught 30 of 30
-mutants over all modules and 20 of 20 in control logic, so no survivor
-remains.
+Both grades are signed off: their runs ended with SIGNOFF PASS, with the lock
+compared, the record check judged and every planted fault caught, and every
+check of the project's own passed on the same builds. Coverage is 100% of
+lines and 98.9% of branches at both widths. The mutation check caught 30 of 30
+mutants at kpn and 29 of 30 at kpn_c5, and 20 of 20 in control logic at both.
+The one survivor at kpn_c5 rounds negative ties in the fifth column's upper
+requantizer differently, which no output pixel of the top-level bench shows;
+the requantizer unit bench catches it (`runs/11_c5_layout.rst`).
+
+Both grades meet the rate of 20/C cycles per pixel. A frame sent as whole
+tiles, 8,160 tiles for 2,160 lines, needs 0.27% more cycles than 1.0 GHz gives
+at 4K30 with kpn_c5, and likewise at 4K24 with kpn, so the ISP must give a
+frame at least 8,160 tile periods or a clock of at least 1.0027 GHz
+(`doc/design_review.rst`, finding G1).
 
 ## RTL freeze
 
@@ -62,17 +76,28 @@ review or a failing test. One such change followed: the output stage was
 reduced to one entry, because its second entry could never be filled, after a
 review recorded in `doc/design_review.rst` (run record 08).
 
-## Release 1.0
+The five-column grade builds the same RTL with COLUMNS = 5, which the top
+level takes from the define KPN_COLUMNS of the grade's design description
+(`designs/kpn_c5.json`); kpn's default of 4 and its netlist are unchanged. Its
+outline was derived by the same rule from its own synthesis (58,514 cells,
+8,637 um2 of cell footprints) and frozen at 229.23 x 142.56 um after a review
+of the grade's plan (specification section 16, design review section 4).
 
-Release 1.0 is the layout of commit abbf7f3, signed off by the release run
-(run record 10). The datasheet in
-`doc/release.rst` gives the signed-off figures, the hand-off views and what
-stays open, and `doc/integration.rst` describes each view and its limits.
+## Releases
 
-The block is built with COLUMNS = 4 and delivers 200 Mpix/s, enough for 4K24.
-The 1.0 GHz clock was set for 4K30 (250 Mpix/s), which needs COLUMNS = 5. A
-trial synthesis gave 63,023 cells at COLUMNS = 5 against 58,585 at COLUMNS = 4,
-and the planned size of about 50,000 cells decided for 4.
+| Release | Commit | Run record | Change |
+|---|---|---|---|
+| 1.0 | abbf7f3 | `runs/10_release.rst` | first signed-off layout of kpn, 4K24 |
+| 1.0.1 | 527d753 | `runs/13_release_1_0_1.rst` | kpn hand-off corrections, layout unchanged: a standalone SDC for every mode and corner, the final netlist fully proved in `make signoff`, the stall report on the sign-off's extraction and judging every exception |
+| 1.1 | 68f0fed | `runs/14_release_1_1.rst` | the five-column grade kpn_c5 for 4K30 beside kpn, whose final DEF is unchanged; scan-enable slew repair in the ECO stage (no change at kpn) |
+
+Since 1.0, three weaknesses listed then no longer hold: the standalone SDCs
+are exact at every corner, the stall report agrees with the sign-off and
+catches an exception on part of the stall tree, and the hand-off netlist has
+a full proof. The datasheet in `doc/release.rst` gives the signed-off figures
+of both grades, the hand-off views and what stays open, and
+`doc/integration.rst` describes each view and its limits, with section 9 for
+the five-column grade.
 
 ## Documents
 
@@ -80,7 +105,7 @@ and the planned size of about 50,000 cells decided for 4.
 - `doc/interface.rst`: everything seen at the ports and registers
 - `doc/integration.rst`: notes for the ISP integration team
 - `doc/design_review.rst`: the review findings and the test that covers each
-- `doc/release.rst`: the datasheet of release 1.0
+- `doc/release.rst`: the release datasheet of both grades
 - `runs/`: the table of layout runs and a record of each run that decided something
 
 ## Building and testing
@@ -89,20 +114,25 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the function checks of sign-off (lock, design, bench, mutants,
-coverage), the unit benches, the four-state reset simulation, the flow through
-detailed placement, the floorplan and scan check, the early sign-off on the
-placed DEF and the equivalence proof of the placed netlist against the RTL.
+It runs, for kpn and kpn_c5 side by side with seven threads each, the
+function checks of sign-off (lock, design, bench, mutants, coverage), the
+four-state reset simulation, the flow through detailed placement, the
+floorplan and scan check, the early sign-off on the placed DEF and the
+equivalence proof of the placed netlist against the RTL, and then the unit
+benches at both widths.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, including the
-shift-mode hold ECO on the routed database, and the hand-off views under
-`build/kpn/views` (GDS, LEF, Liberty and SPEF for SS, TT and FF, the routed
-netlist and a standalone SDC for each mode). It runs the whole sign-off and
-then the project's own checks: floorplan and scan, Vt mix, the clock report,
-the stall report, scan shift through every chain, the four-state reset
-simulation and the unit benches with the logit-to-output latency. `make
-signoff SIGNOFF_ARGS=--release` applies the release bars. The vectors in
-`tests/cases` are committed with their generators in `model/`.
+`make signoff` rebuilds both levels from a clean checkout to GDS, including
+the ECO stage on the routed database (scan-enable limits and shift-mode hold),
+and the hand-off views under `build/kpn/views` and `build/kpn_c5/views` (GDS,
+LEF, Liberty and SPEF for SS, TT and FF, the routed netlist and a standalone
+SDC for each mode and corner). For each level it runs the whole sign-off and
+then the project's own checks: floorplan and scan, the proof of the final
+netlist, Vt mix, the clock report, the stall report, scan shift through every
+chain and the four-state reset simulation; then the unit benches with the
+logit-to-output latency. `make signoff LEVELS=kpn` takes one level, and
+`SIGNOFF_ARGS=--release` applies the release bars. `make views-readback
+LEVEL=...` reads a level's views back once. The vectors in `tests/cases` are
+committed with their generators in `model/`.
 
 `build/` is meant to be a link to a scratch folder. Every stage is redone when
 the content of its inputs changes.
@@ -126,7 +156,8 @@ OpenROAD flow scripts installation (`$FLOW_HOME/platforms/asap7`).
 | `tests/` | vectors (`cases/`), unit benches, reset and scan simulations, planted faults |
 | `model/` | the integer reference model and the vector generators |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | the layout stages, from floorplan to GDS |
+| `flow/` | the layout stages, from floorplan to GDS, and the settings of each level |
 | `tools/` | tool-specific scripts and make include |
 | `scripts/` | the project's own layout checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration of each level and their locked limits |
+| `designs/` | the design description of the five-column grade |
