@@ -62,7 +62,9 @@ foreach define $::env(RTL_DEFINES) {
     lappend defines -define $define
 }
 read_rtl -top kpn_top {*}$defines {*}$::env(RTL_FILES)
-read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+# The constraints read the level's core clock period from its design
+# description, so its folder is readable beside the sign-off procedures'.
+read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(KPN_DESIGN)] $::env(SDC_FILE)
 
 # The clock gates and the reset bypass gates are instances of library cells
 # and stay as written.

@@ -29,6 +29,7 @@ define run_synthesis
 	env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(SYNTH_DIR)) THREADS=$(SYNTH_THREADS) \
 	    RTL_FILES="$(abspath $(RTL_FILES))" RTL_DEFINES="$(RTL_DEFINES)" SDC_FILE=$(abspath $(SDC_FUNC)) \
 	    $(GATESYN) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1
+	@! grep "SDC-002" $(SYNTH_DIR)/synth.log || { echo "synthesis: a constraint was not applied, see $(SYNTH_DIR)/synth.log"; exit 1; }
 endef
 
 # ------------------------------------------------------------------------------
