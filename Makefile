@@ -10,21 +10,26 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 # ------------------------------------------------------------------------------
 # Levels
 # ------------------------------------------------------------------------------
-# kpn is the four-column block and kpn_c5 the five-column grade. The same
-# stage scripts build both, each from its own settings, and the grade's
-# defines come from its design description.
-LEVELS          ?= kpn kpn_c5
-LEVEL           ?= kpn
-DESIGN_kpn      := design.json
-DESIGN_kpn_c5   := designs/kpn_c5.json
-SETTINGS_kpn    := flow/settings.tcl
-SETTINGS_kpn_c5 := flow/settings_kpn_c5.tcl
-DESIGN          := $(DESIGN_$(LEVEL))
-SETTINGS        := $(SETTINGS_$(LEVEL))
+# kpn is the four-column block, kpn_c5 the five-column grade and kpn_c5_1g05
+# the five-column grade at a 0.95 ns core clock. The same stage scripts build
+# all three, each from its own settings. A level's defines and its core clock
+# period come from its design description, which every step that reads the
+# functional constraints finds through KPN_DESIGN.
+LEVELS               ?= kpn kpn_c5 kpn_c5_1g05
+LEVEL                ?= kpn
+DESIGN_kpn           := design.json
+DESIGN_kpn_c5        := designs/kpn_c5.json
+DESIGN_kpn_c5_1g05   := designs/kpn_c5_1g05.json
+SETTINGS_kpn         := flow/settings.tcl
+SETTINGS_kpn_c5      := flow/settings_kpn_c5.tcl
+SETTINGS_kpn_c5_1g05 := flow/settings_kpn_c5_1g05.tcl
+DESIGN               := $(DESIGN_$(LEVEL))
+SETTINGS             := $(SETTINGS_$(LEVEL))
 ifeq ($(DESIGN),)
 $(error unknown level $(LEVEL), not one of $(LEVELS))
 endif
-RTL_DEFINES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines") or []))')
+RTL_DEFINES          := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines") or []))')
+export KPN_DESIGN    := $(abspath $(DESIGN))
 
 BUILD     := build/$(LEVEL)
 CI_LEVELS := $(addprefix ci-,$(LEVELS))
@@ -35,7 +40,10 @@ RTL_FILES := rtl/kpn_pkg.sv $(filter-out rtl/kpn_pkg.sv,$(sort $(wildcard rtl/*.
 SDC_FUNC  := constraints/kpn_func.sdc
 SDC_SHIFT := constraints/kpn_shift.sdc
 
-FLOW_COMMON := flow/setup.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(wildcard tools/hooks/*.tcl)
+# Settings files that a level's settings source, such as a frozen outline
+SETTINGS_INCLUDED := $(addprefix flow/,$(shell sed -n 's|^source .*/\(settings[a-z0-9_]*\.tcl\)$$|\1|p' $(SETTINGS)))
+
+FLOW_COMMON := flow/setup.tcl $(SETTINGS) $(SETTINGS_INCLUDED) $(DESIGN) $(SDC_FUNC) $(SDC_SHIFT) $(wildcard tools/hooks/*.tcl)
 
 .PHONY: all synth floorplan place cts route final views signoff signoff-level check-floorplan clean FORCE \
         ci ci-level $(CI_LEVELS) bench unit vt-mix clock-report early stall-report
@@ -115,7 +123,34 @@ route:     $(BUILD)/11_detail_route.def
 # ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
-final: $(BUILD)/kpn_top.gds
+final: $(BUILD)/kpn_top.gds $(BUILD)/reports/final_timing.txt
+
+# ------------------------------------------------------------------------------
+# Final timing
+# ------------------------------------------------------------------------------
+# The final DEF is timed as at sign-off, in one timer session per corner and
+# mode, each extracting the wires itself. The layout tool's own final report
+# reads its router's parasitics and is left aside.
+FINAL_SESSIONS := SS_func FF_func SS_shift FF_shift
+
+$(BUILD)/reports/final_timing.txt: $(BUILD)/12_final.def flow/final_timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(DESIGN)
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	pids=; for session in $(FINAL_SESSIONS); do \
+	    corner=$${session%_*}; mode=$${session#*_}; \
+	    env DEF=$(BUILD)/12_final.def SDC=$$( [ $$mode = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT) ) \
+	        PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode REPORT=$(BUILD)/reports/final_$$session.rpt \
+	        openroad -threads 2 -no_splash -exit flow/final_timing.tcl > $(BUILD)/logs/final_$$session.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	for session in $(FINAL_SESSIONS); do \
+	    report=$(BUILD)/reports/final_$$session.rpt; \
+	    setup=$$(sed -n 's/^worst slack max //p' $$report); hold=$$(sed -n 's/^worst slack min //p' $$report); \
+	    [ -n "$$setup" ] && [ -n "$$hold" ] || { echo "final timing: no slack in $$report"; exit 1; }; \
+	    echo "$$session setup $$setup hold $$hold"; \
+	done > $@.new
+	mv $@.new $@
+	cat $@
 
 $(BUILD)/kpn_top.gds: $(BUILD)/12_final.def flow/merge_gds.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py \

@@ -6,7 +6,21 @@
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-create_clock -name clk  -period 1000  [get_ports clk]
+# The core clock period is the level's own. It is read from the clk entry of
+# the design description that KPN_DESIGN names, and every bound below that is
+# one clk period follows it. A missing or unreadable entry stops the read.
+if {![info exists ::env(KPN_DESIGN)]} {
+    error "kpn_func.sdc: KPN_DESIGN does not name the level's design description"
+}
+set design_channel [open $::env(KPN_DESIGN)]
+set design_text    [read $design_channel]
+close $design_channel
+if {![regexp {"port":\s*"clk",\s*"period_ns":\s*([0-9]+(\.[0-9]+)?)} $design_text -> clk_period_ns]} {
+    error "kpn_func.sdc: no clk period in $::env(KPN_DESIGN)"
+}
+set clk_period [expr {round($clk_period_ns * 1000)}]
+
+create_clock -name clk  -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -76,7 +90,7 @@ set_output_delay {*}$outside -min 0   $result_out
 # pin. The bound ends at registers because the scan bypass of the
 # synchronizers leaves a structural path to the stream handshake outputs,
 # which scan_mode closes in this mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -data_pins]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports rst_n]
 
 # ------------------------------------------------------------------------------
@@ -100,7 +114,7 @@ set_output_delay {*}$outside -min 0    $apb_out
 # the pin. The bound ends at registers because the scan bypass of the
 # synchronizers leaves a structural path to pready, which scan_mode closes in
 # this mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn] -to [all_registers -data_pins]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports presetn] -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports presetn]
 
 # ------------------------------------------------------------------------------
@@ -109,7 +123,7 @@ set_false_path -hold -from [get_ports presetn]
 # The scan inputs carry no data in functional operation, where scan_en is
 # low, so they have no budget of their own. Like the resets they are bounded
 # to one clk period into the registers, with no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [all_registers -data_pins]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # ------------------------------------------------------------------------------
@@ -117,7 +131,7 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 # ------------------------------------------------------------------------------
 # Every crossing ends in a two-stage synchronizer or is held data behind one,
 # so hold does not apply and the path is bounded to one clk period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

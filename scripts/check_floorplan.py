@@ -32,8 +32,17 @@ class CheckError(Exception):
 # Readers
 # ------------------------------------------------------------------------------
 def read_settings(path):
+    # A level's settings may source another level's settings file of the same
+    # folder (a shared frozen outline) and then set their own values, which
+    # win, as in the flow.
     settings = {}
     for line in Path(path).read_text().splitlines():
+        included = re.match(r"\s*source\s+\S*/(settings\w*\.tcl)\s*$", line)
+        if included:
+            settings.update(read_settings(Path(path).parent / included.group(1)))
+            continue
+        if re.match(r"\s*source\b", line):
+            raise CheckError(f"settings line not understood: {line.strip()}")
         match = re.match(r"\s*set\s+(\w+)\s+(\S.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")

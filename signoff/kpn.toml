@@ -19,6 +19,7 @@ gds   = "$build/kpn_top.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/kpn_func.sdc"]
+vars = { KPN_DESIGN = "design.json" }
 
 [[mode]]
 name = "shift"

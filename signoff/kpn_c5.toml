@@ -19,6 +19,7 @@ gds   = "$build/kpn_top.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/kpn_func.sdc"]
+vars = { KPN_DESIGN = "designs/kpn_c5.json" }
 
 [[mode]]
 name = "shift"
