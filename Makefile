@@ -241,6 +241,28 @@ stall-report: $(BUILD)/12_final.def
 	done; \
 	exit $$status
 
+# Worst setup (SS) and hold (FF) slack of each path class in func mode, one
+# session per corner. The layout is no prerequisite, so that the report never
+# starts the flow. KPN_DESIGN of another level on the command line times the
+# layout at that level's clk period.
+PATH_DEF     ?= $(BUILD)/12_final.def
+PATH_THREADS ?= 4
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(BUILD)/reports
+	@test -f $(PATH_DEF) || { echo "PATH CLASSES FAIL: no layout $(PATH_DEF)"; exit 1; }
+	@status=0; \
+	for corner in SS FF; do \
+	    report=$(BUILD)/reports/path_classes_$$corner.log; \
+	    echo "$$corner func ($(PATH_DEF), $(notdir $(KPN_DESIGN))):"; \
+	    env DEF=$(PATH_DEF) SDC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner \
+	        openroad -threads $(PATH_THREADS) -no_splash -exit scripts/path_classes.tcl > $$report 2>&1; \
+	    grep -E "^(CLASS |FAILED|Session time)" $$report; \
+	    tail -n 1 $$report | grep -qx "PATH CLASSES PASS" || { echo "PATH CLASSES FAIL: $$corner, see $$report"; status=1; }; \
+	done; \
+	exit $$status
+
 # ------------------------------------------------------------------------------
 # Unit benches
 # ------------------------------------------------------------------------------
