@@ -7,7 +7,8 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across corners and boundaries, clock and power plans, and the design's own
 hazards. A second review of the plan added four cases (S1 to S4) on resets and
 framing. Every finding of section 1 held, and each was fixed before or while
-the RTL was written. Section 4 gives the review of the five-column grade. The
+the RTL was written. Section 4 gives the review of the five-column grade and
+section 5 that of its speed grade at 1.05 GHz. The
 last column names the test or run that covers it. Bench runs
 are those of the top-level testbench, and unit benches are in the unit test
 folder.
@@ -153,3 +154,68 @@ stall path's slack at the wider core and the growth of the worst row-broadcast
 load from 55 to 76. The first two are exercised bit-exact by the grade's bench
 and the softmax unit bench at C = 5, and the last two are measured on the
 grade's layout by the stall report and the sign-off timing.
+
+
+5 Review of the speed grade at 1.05 GHz
+=======================================
+
+The speed grade, section 17 of the specification, was reviewed from the
+requirements and the specification alone, by working the period through every
+constraint, hold after upsizing and Vt swaps, the SLVT count against the cap,
+power and IR drop at the higher rate, the port budgets and the frame
+arithmetic. The review read the section as it stood after the first layout of
+the grade had been built, with the path table of the five-column release
+layout. Its findings are listed below.
+
+====  ==============================================  ========  ==================================================  ===================================================
+ID    Failing case                                    Severity  Fix                                                 Covered by
+====  ==============================================  ========  ==================================================  ===================================================
+P1    The SLVT headroom was argued from the 9.9% of   high      Section 17.5 defines the count (every standard      Vt mix check on the grade's final DEF (11.5%) and
+      the kpn_c5 layout, while its netlist held                 cell but tap, fill and decap) and gives the         its planted fault slvt_everywhere; SLVT share of
+      17.9%. Counted at synthesis the headroom is 7             grade's synthesized share, 19.0%. The Vt mix        the 950 ps netlist in specification section 17.7
+      points, and SLVT full adders on the tap and               check fails above 25% on the final DEF
+      column adds could break the cap
+P2    The reference of the 400 and 450 ps port        medium    Section 17.3 names the reference (mean clock        Sign-off sdc and clocks checks (port skew 17.2 ps);
+      delays was not given. Counted from the clk                arrival through a reference register, integration   standalone SDC read-back of the grade's views
+      pin, an output would lose 233 to 261 ps of                notes section 3.2) and what the block's share
+      insertion from its share                                  covers
+P3    No minimum delay was given for the stream       medium    Section 17.3 states the requirements' minimum of    Sign-off hold at FF in func mode (+23.7 ps worst,
+      ports, so faster input logic could break                  0 ps, so port hold is checked at FF against the     stream inputs in the grade's path classes)
+      hold at FF unseen                                         mean clock edge
+P4    The order of the last setup change and the      medium    Section 17.5 gives the order (the shift-hold ECO    Sign-off hold at SS, TT and FF in both modes. Not
+      last hold repair, the scope of the shift                  is the last change and keeps setup), the scope      covered: hold in the scan shift simulation, and an
+      margin (scan_in ports or every SI pin) and                (every path of the mode) and that margins add to    upward derate of the macros' own hold times at FF,
+      the macros' hold at FF were not stated. The               the uncertainty. The shift simulation has no        which the constraints do not apply
+      shift simulation has no cell delays                       delays and is not a hold check
+P5    The 950 ps netlist in kpn_c5's outline starts   medium    None in the layout: the grade's outline is the      Floorplan check (starting utilization 55.0% of the
+      above the 54% of section 2, and the outline is            five-column grade's by its limits (die at most      grade's netlist, outline held)
+      not the four-column block's frozen outline                34,304 um2), so that either five-column grade fits
+                                                                one place. The starting utilization is reported
+P6    IR at the higher rate: the macros switch 5.3%   medium    Section 5.3 now says that the IR analysis takes     Sign-off ir of the grade: 0.70% (4.41 mV) against
+      faster, and section 5.3 spoke of a 10% derate             the requirements' macro powers with no derate.      15.75 mV. No run with scaled macro powers was made
+      on SRAM power that section 12 does not apply              Static drop is linear in current, so the whole
+                                                                drop scaled by 1.053 x 1.1 would be 0.81%
+P7    The grade had no sign-off or verification       medium    Section 17.7 gives the grade's configuration, its   The grade's sign-off (goals: frame share 0.9526),
+      plan, and nothing measured the frame share                limits, the frame-share goal and the project's      and every own check in make signoff
+                                                                own checks at the grade
+P8    The closure plan had no fallback inside the     medium    None needed: synthesis for 950 ps closed the        Flow reports of the grade (placement +13.2 ps) and
+      latency budget for the requantizers and the               grade at placement (+13.2 ps) and at sign-off       its sign-off slack; softmax unit bench (20 cycles
+      divide, which are almost all SLVT already                 (+11.3 ps) with the RTL unchanged                   to the kernel-apply register)
+P9    The clock derate figure of about 10 ps was      low       Section 17.3 states that the timer removes the      Sign-off slack, whose reports include the common
+      below 5% of one side's insertion, and common              common path pessimism and gives 12 to 13 ps a       path credit
+      path pessimism removal was not stated                     side as the bound
+P10   The stall and kernel-sum slacks came from       low       Section 17.7 gives both from the grade's own        Stall report and path-class report on the grade's
+      kpn_c5's layout, not the grade's                          layout                                              final DEF
+P11   The 4,299 cycles a tile are an average. The     low       Section 17.2 gives the spacing condition and the    Bench paced run at 4,096-cycle spacing. No run at
+      output start holds only with last beats at                tready-high condition. The integration notes        4,095 cycles was made (the testbench paces at
+      least 4,096 cycles apart, and a downstream                repeat both                                         4,096)
+      that waits for tvalid gives a share of 1.0716
+====  ==============================================  ========  ==================================================  ===================================================
+
+The review found no fault in the bounds of one clk period (1,000 to 950 ps),
+the shift and APB budgets, the port arithmetic (520 and 470 ps), the clock
+tree budgets against the grade's insertion, the frame arithmetic (4,085.0 ns a
+tile, 4,299 cycles, a share of 0.9526), the output rate (263.2 Mpix/s), the
+latency of 21 cycles (19.95 ns), the minimum reset lengths in cycles and the
+outline arithmetic.
+

@@ -298,9 +298,10 @@ words, and no multi-tile or weight-rewrite simulation can be bit-exact. Some of
 the kit's models are empty stubs as well. Only the kit's LEF and Liberty views
 are used.
 
-The macro Liberty views are typical only. SRAM timing, power and IR drop
-therefore carry a 10% derate and are marked as estimates wherever they are
-reported.
+The macro Liberty views are typical only. SRAM timing therefore carries a
+10% derate, and SRAM timing, power and IR drop are marked as estimates
+wherever they are reported. The IR analysis takes each macro's power as the
+requirements set it (section 12), with no derate.
 
 5.4 Weight memory access
 ------------------------
@@ -1331,3 +1332,269 @@ sign-off configuration. It has the block's modes, constraints, macro models,
 scan and crossing declarations, and the targets of this section. Of its checks,
 the design and bench checks were run for this section. The checks of
 netlists, timing, layout, power, DRC and LVS need the grade's layout.
+
+
+17 Speed grade at 1.05 GHz
+==========================
+
+17.1 Grade
+----------
+
+The speed grade is the five-column grade of section 16 closed at a core clock
+period of 0.95 ns (1.053 GHz). It is the level kpn_c5_1g05. Its RTL and
+define (KPN_COLUMNS = 5), macros, ports, modes, scan, outline, macro
+positions, routing layers, IR-drop limit and Vt mix are those of kpn_c5, so
+either grade fits the same place in the ISP. The targets that differ are given
+below. Every other target of sections 2 and 16.1 holds unchanged, among them
+the clock uncertainty of 30 ps for setup and 10 ps for hold, the port delays
+of 400 ps (input stream) and 450 ps (output stream), the APB budget of 5 ns and
+the shift clocks of 10 ns.
+
+================================  ======================  ======================
+Target                            kpn_c5                  kpn_c5_1g05
+================================  ======================  ======================
+Core clock clk                    1.0 GHz, 1.0 ns         1.053 GHz, 0.95 ns
+Output rate at 4 cycles a pixel   250 Mpix/s              263.2 Mpix/s
+Whole-tile 4K30 frame share       not a target (1.0027)   at most 1.0
+Die area                          at most 34,304 um2      at most 34,304 um2
+================================  ======================  ======================
+
+17.2 Whole-tile frame rate
+--------------------------
+
+A 4K30 frame sent as whole tiles is 8,160 tiles (section 16.2), so a tile must
+be done every 1 / (8,160 x 30) s = 4,085.0 ns. The frame share is the time of
+8,160 x 30 tiles in a second of clock, 8,160 x 30 x 4,096 x period. The
+figures of the two five-column grades are compared below.
+
+======================================  ==================  ==================
+Figure                                  kpn_c5              kpn_c5_1g05
+======================================  ==================  ==================
+Tile period                             4,096 cycles        4,096 cycles
+Tile period in time                     4,096.0 ns          3,891.2 ns
+Cycles in 4,085.0 ns                    4,085               4,299
+Margin a tile                           -11 cycles          +203 cycles
+Whole-tile 4K30 frame share             1.0027              0.9526
+Last logit to output port               21 cycles, 21.0 ns  21 cycles, 19.95 ns
+======================================  ==================  ==================
+
+At the speed grade, tiles sent at the whole-tile 4K30 rate arrive at least
+4,299 cycles apart, more than the 4,096 that a tile needs, so the output
+start stays constant (section 7.1) and the block waits about 203 cycles for
+each next tile. 4.7% of the frame time is spare. The figure of 4,299 is an
+average, and the output start stays constant only while each tile's last beat
+comes at least 4,096 cycles (3,891.2 ns) after the previous tile's, so the
+spare time also bounds how much the ISP may bunch its tiles. The grade meets
+the frame share only with m_axis_tready held high. A downstream that raises
+tready only in answer to tvalid adds 512 stall cycles a tile (section 16.2),
+and 4,608 cycles a tile give a share of 1.0716. The schedule, the latency in
+cycles and the output stage at five-cycle spacing are those of sections 16.2
+to 16.5.
+
+17.3 Constraints at the shorter period
+--------------------------------------
+
+The functional constraints read the clk period from the level's design
+description and derive from it every bound that is one clk period. The
+shift-mode constraints have no clk-period term. The numbers of the two
+grades are compared below.
+
+======================================  ============  ============  ==========================
+Constraint                              kpn_c5        kpn_c5_1g05   Rule
+======================================  ============  ============  ==========================
+clk period                              1,000 ps      950 ps        the level's period
+Max delay, rst_n to registers           1,000 ps      950 ps        one clk period
+Max delay, presetn to registers         1,000 ps      950 ps        one clk period
+Max delay, scan_in to registers (func)  1,000 ps      950 ps        one clk period
+Max delay, clk to pclk and back         1,000 ps      950 ps        one clk period
+Clock uncertainty, setup and hold       30 ps, 10 ps  30 ps, 10 ps  section 2
+Stream input and output delay           400, 450 ps   400, 450 ps   the neighbours' delays
+APB and irq delay                       5 ns          5 ns          pclk budget
+Shift-mode clocks                       10 ns         10 ns         section 10
+Derates                                 5%, 10%       5%, 10%       section 2 and memories
+======================================  ============  ============  ==========================
+
+The port delays are the neighbours' and do not scale with the period, so the
+block's own share of each stream path shrinks by the full 50 ps. An input
+stream path keeps 950 - 400 - 30 = 520 ps inside the block, in place of 570,
+and an output stream path 470 ps, in place of 520. Both count from the mean
+clock arrival at the block's registers at each corner, which the constraints
+give through a reference register near that mean (the Basilisk-KPN
+integration notes, section 3.2), so the clock insertion is not spent from
+them. The share covers the register's clock-to-output or setup, the 5%
+derates, the port buffer with its 10 fF load and the register's offset from
+the mean clock arrival. The requirements give every port a minimum external
+delay of 0 ps, so port hold is checked at FF against an arrival at the mean
+clock edge. The reset, scan-input and crossing bounds cover paths of about
+150 to 200 ps, far inside 950 ps.
+
+The clock tree budgets of section 13 are kept: 300 ps of insertion and 60 ps
+of skew at SS, 200 ps and 50 ps at FF. The timer removes the common path
+pessimism, so the 5% derates act only on the branches of launch and capture
+below their common point. If the whole of 233 to 261 ps of insertion at SS
+were apart, each side would carry 12 to 13 ps. A larger skew budget would go
+straight into the setup of the tightest classes, so the shorter period gives
+no room to relax it.
+
+The stall path stays a single-cycle path with no exception (section 8.4). At
+kpn_c5 it had +203.7 ps at SS at 1.0 ns (Basilisk-KPN release datasheet), so
+it keeps about 150 ps at 0.95 ns without change.
+
+17.4 Path classes at 0.95 ns
+----------------------------
+
+The release layout of kpn_c5 was timed again at a 0.95 ns clock, with the
+sign-off's parasitics and the constraints of this level, to find the classes
+that the shorter period breaks. The classes and their worst setup slack at SS
+are given below, with the planned fix of each. The run record "Path classes of
+the five-column grade" gives the worst path of each class and how it was timed.
+
+===============  =========  =========  ============================================
+Class            1.0 ns     0.95 ns    Planned fix
+                 (ps)       (ps)
+===============  =========  =========  ============================================
+Softmax taps     +17.0      -33.0      synthesis at 950 ps for the ripple final
+                                       add of the tap multiply, then SLVT on its
+                                       full adders
+Softmax divide   +27.2      -22.8      synthesis at 950 ps for the trial
+                                       subtraction, sizing of the digit select
+Requantizers     +31.6      -18.4      synthesis at 950 ps for the three-operand
+                                       add, which is SLVT already
+Column adders    +27.0      -23.0      synthesis at 950 ps, then SLVT on the
+                                       full adders
+Kernel sum add   +58.3      +8.3       none, watched at placement
+Stall            +203.7     +153.7     none
+SRAM reads       +406.7     +356.7     none
+SRAM inputs      +288.2     +238.2     none
+Stream inputs    +125.1     +75.1      none
+Stream outputs   +153.8     +103.8     none
+APB (pclk)       +4,134.9   +4,134.9   none
+Other clk paths  +33.0      -17.0      synthesis at 950 ps, sizing of the PE
+                                       weight-select broadcast
+===============  =========  =========  ============================================
+
+Every clk figure moves by exactly 50 ps, because the layout and its clock
+tree are unchanged. The failing classes lose less than 10 ps to wires on
+their worst paths and 874 to 903 ps to cells, so they are limited by the
+number of cells in series and not by placement. Their worst paths are ripple
+adds mapped for 1,000 ps, so the first fix is the synthesis of each add for
+the shorter period. Vt swaps come next, except for the requantizers and the
+divide, whose worst paths are almost all SLVT already. The kernel sum's
+final add keeps 8.3 ps. The ports keep 75 ps or more, so their fixed budgets
+do not bind at 0.95 ns.
+
+17.5 Closure plan
+-----------------
+
+Synthesis maps the netlist for the level's own clk period, because it reads
+the same constraints. The adders of the requantizers, the softmax and the
+column sums are then built for 950 ps rather than 1,000 ps, and only the paths
+that the layout still misses are left to sizing, buffering and Vt repair.
+Each change is judged at placement at SS, with scan, clock gates, OCV and
+uncertainty in, before the clock tree and routing are run. The RTL is kept as
+it is unless a placed report at SS shows a path class that synthesis and
+repair cannot close, because an RTL change would need an equivalence proof or
+a new sign-off of kpn and kpn_c5.
+
+The Vt plan leaves LVT unrestricted and keeps SLVT under the cap of 25% of
+cells. Synthesis chooses among all three Vt flavours, and the leakage price
+keeps SLVT to the paths that need it. The clock tree uses LVT buffers. The
+Vt mix check counts the share in the final DEF, over every standard cell that
+is not physical-only: repair, hold and clock buffers count, and tap, fill and
+decap cells do not. The share falls from synthesis to layout, because the
+layout adds RVT repair and hold buffers and its repair resizes cells. At
+kpn_c5 the synthesized netlist held 17.9% SLVT and the layout 9.9%. The
+netlist mapped for 950 ps holds 11,765 SLVT cells of 61,844 (19.0%), so the
+synthesis alone stays 6 points under the cap, and the cap binds only if the
+layout's repair must add SLVT cells on a large scale.
+
+Faster cells shorten the short paths too, so every upsizing and Vt swap can
+take hold slack at FF. Hold is repaired after the clock tree at both corners
+in func mode with a 25 ps margin and in shift mode with a 15 ps margin, over
+every path of the mode, the flop-to-flop scan paths included. After routing,
+the repair on extracted wires mends setup and hold together at both corners,
+and the ECO stage, the last change to the layout, repairs shift-mode hold
+with a 10 ps margin while it keeps setup. Each margin comes on top of the
+10 ps hold uncertainty. The sign-off judges hold at every corner in both
+modes. The scan shift simulation has no cell delays and does not judge hold.
+
+17.6 Power and IR drop
+----------------------
+
+Switching power grows with the clock rate, by 5.3% at the same activity, and
+the added cells of the faster netlist add to it. Leakage grows with the LVT
+and SLVT cells that replace RVT ones. The macro powers that the sign-off uses
+for IR analysis are fixed by the requirements (section 12) and are the same
+for both grades, although the memories also switch 5.3% faster at the speed
+grade. The grade's power and IR figures come from its sign-off run at the
+sustained workload's activity and are estimates, as in section 12.
+
+17.7 Verification and sign-off
+------------------------------
+
+The grade is signed off by the installed signoff command with its own
+configuration, the level kpn_c5_1g05. It has the modes, constraints, macro
+models, scan and crossing declarations and planted faults of kpn_c5, and the
+limits of this section: clk at 0.95 ns, every other clock and port entry of
+kpn_c5, and goals of 5 array columns, at most 4,096 tile cycles, a latency
+spread of 0, a die of at most 34,304 um2 and a whole-tile 4K30 frame share of
+at most 1.0, which the sign-off computes from the bench's tile cycles and the
+period. The testbench, the unit benches at C = 5 and the four-state reset
+simulation are those of kpn_c5, because the RTL and its define are the same
+and none of them depends on the period. For the grade, ``make signoff`` runs
+the whole sign-off and the project's own checks: floorplan and scan, the
+proof of the final netlist, Vt mix, the clock report, the stall report, scan
+shift through every chain and the four-state reset simulation. Continuous
+integration runs its function checks, its flow through placement with the
+floorplan and scan check and the early sign-off, and the equivalence proof of
+its placed netlist, beside the two other levels.
+
+17.8 Closure
+------------
+
+The grade closed at the first attempt, with synthesis mapped for 950 ps and
+every other setting of kpn_c5. The flow's figures at SS are given below,
+with hold at FF. Placement and the clock tree are timed on estimated wires,
+the final layout on the sign-off's extraction (run record "15 First layout
+of kpn_c5_1g05").
+
+====================  ==========  ==========
+Stage                 WNS (ps)    Hold (ps)
+====================  ==========  ==========
+Placement, repair     +18.1       n/a
+Detailed placement    +13.2       n/a
+Clock tree            +8.3        +19.4
+Global route          +10.2       +16.3
+Final                 +11.3       +23.2
+====================  ==========  ==========
+
+Placement thus came within 5% of the period with margin. The path classes of
+the grade's own layout are compared below with those of kpn_c5's layout timed
+at 0.95 ns, setup at SS and hold at FF, in ps.
+
+===============  ================  ================  ==========
+Class            kpn_c5 layout     Grade's layout    Hold, FF
+                 at 0.95 ns        at 0.95 ns
+===============  ================  ================  ==========
+Softmax taps     -33.0             +11.3             +23.7
+Softmax divide   -22.8             +31.4             +24.6
+Requantizers     -18.4             +24.5             +23.7
+Column adders    -23.0             +40.6             +24.4
+Kernel sum add   +8.3              +47.6             +30.0
+Stall            +153.7            +188.1            +37.4
+SRAM reads       +356.7            +338.5            +162.0
+SRAM inputs      +238.2            +268.3            +24.3
+Stream inputs    +75.1             +102.3            +27.9
+Stream outputs   +103.8            +118.2            +64.9
+APB (pclk)       +4,134.9          +3,981.7          +38.3
+Other clk paths  -17.0             +30.6             +24.0
+===============  ================  ================  ==========
+
+The worst tap path is now 28 cells with 26 of them SLVT, against a ripple of
+13 full adders, 11 of them LVT, at kpn_c5, and its cells take 842.5 ps in place of about
+890 ps. Synthesis reached the other classes in the same way, so sizing, Vt
+repair and the RTL were left as they were. The synthesized netlist has
+61,844 cells, 3,330 (5.7%) more than kpn_c5's, and starts at 55.0%
+utilization in the inherited outline. The final layout holds 11.5% SLVT
+cells, under the cap of 25%. The sign-off figures of the grade are given in
+the Basilisk-KPN release datasheet.

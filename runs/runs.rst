@@ -10,34 +10,38 @@ FF, both with 5 % derates and 30 ps (setup) and 10 ps (hold) uncertainty.
 Placement figures use ideal clocks. Area is the design area of placed cells
 and macros, or of the synthesized netlist for run 01.
 
-====  ======  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
-Run   Level   Record                      Stage         WNS (ps)   TNS (ps)  Hold (ps)  Overflow    DRC count   Area (um2)
-====  ======  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
-01    kpn     01_first_synthesis.rst      synthesis     -4,162     n/a       n/a        n/a         n/a         17,677
-02    kpn     02_first_placement.rst      placement     +16.2      0         -7.5       n/a         n/a         n/a
-03    kpn     03_first_route.rst          GDS           +3.6       0         +10.6      19          0           n/a
-04    kpn     04_memory_clock.rst         GDS           +25.4      0         +15.9      1           0           18,928
-05    kpn     05_port_hold.rst            placement     +7.7       0         -5.1       n/a         n/a         18,262
-06    kpn     06_extraction.rst           GDS           +22.7      0         +25.0      2           0           19,224
-07a   kpn     07_signoff.rst              sign-off      n/a        n/a       -55.5      2           n/a         19,224
-07b   kpn     07_signoff.rst              sign-off      +35.7      0         +0.4       2           2 rules     19,127
-07c   kpn     07_signoff.rst              sign-off      +16.8      0         +3.2       2           0           19,299
-08    kpn     08_closure_review.rst       sign-off      +12.8      0         -3.8       8           n/a         19,177
-09    kpn     09_record_run.rst           sign-off      +12.8      0         +18.8      8           0           19,177
-10    kpn     10_release.rst              sign-off      +12.8      0         +18.8      8           0           19,177
-11a   kpn_c5  11_c5_layout.rst            sign-off      +17.0      0         +19.9      4           0           19,799
-11b   kpn_c5  11_c5_layout.rst            sign-off      +17.0      0         +19.9      4           0           19,799
-12    kpn_c5  12_c5_record.rst            sign-off      +17.0      0         +19.9      4           0           19,799
-13    kpn     13_release_1_0_1.rst        sign-off      +12.8      0         +18.8      8           0           19,177
-14    kpn     14_release_1_1.rst          sign-off      +12.8      0         +18.8      8           0           19,177
-14    kpn_c5  14_release_1_1.rst          sign-off      +17.0      0         +19.9      4           0           19,799
-====  ======  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
+====  ===========  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
+Run   Level        Record                      Stage         WNS (ps)   TNS (ps)  Hold (ps)  Overflow    DRC count   Area (um2)
+====  ===========  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
+01    kpn          01_first_synthesis.rst      synthesis     -4,162     n/a       n/a        n/a         n/a         17,677
+02    kpn          02_first_placement.rst      placement     +16.2      0         -7.5       n/a         n/a         n/a
+03    kpn          03_first_route.rst          GDS           +3.6       0         +10.6      19          0           n/a
+04    kpn          04_memory_clock.rst         GDS           +25.4      0         +15.9      1           0           18,928
+05    kpn          05_port_hold.rst            placement     +7.7       0         -5.1       n/a         n/a         18,262
+06    kpn          06_extraction.rst           GDS           +22.7      0         +25.0      2           0           19,224
+07a   kpn          07_signoff.rst              sign-off      n/a        n/a       -55.5      2           n/a         19,224
+07b   kpn          07_signoff.rst              sign-off      +35.7      0         +0.4       2           2 rules     19,127
+07c   kpn          07_signoff.rst              sign-off      +16.8      0         +3.2       2           0           19,299
+08    kpn          08_closure_review.rst       sign-off      +12.8      0         -3.8       8           n/a         19,177
+09    kpn          09_record_run.rst           sign-off      +12.8      0         +18.8      8           0           19,177
+10    kpn          10_release.rst              sign-off      +12.8      0         +18.8      8           0           19,177
+11a   kpn_c5       11_c5_layout.rst            sign-off      +17.0      0         +19.9      4           0           19,799
+11b   kpn_c5       11_c5_layout.rst            sign-off      +17.0      0         +19.9      4           0           19,799
+12    kpn_c5       12_c5_record.rst            sign-off      +17.0      0         +19.9      4           0           19,799
+13    kpn          13_release_1_0_1.rst        sign-off      +12.8      0         +18.8      8           0           19,177
+14    kpn          14_release_1_1.rst          sign-off      +12.8      0         +18.8      8           0           19,177
+14    kpn_c5       14_release_1_1.rst          sign-off      +17.0      0         +19.9      4           0           19,799
+15    kpn_c5_1g05  15_speed_grade_layout.rst   sign-off      +11.3      0         +23.2      2           0           20,065
+====  ===========  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
 
 Runs 01 to 03 had the five-column RTL and runs 04 to 10 the four-column
 RTL, with the one-entry output stage from run 08 on. Runs 11a and 11b are of
 the five-column grade, kpn_c5: run 11a failed the electrical check with 25
 scan-enable pins over the slew limit, and run 11b, after the limit repair of
 the ECO stage, passed every check that it ran. Run 12 is its record run from a clean clone.
+Run 15 is the first layout of kpn_c5_1g05, the
+five-column grade at a 0.95 ns clock, shown in kpn_c5_1g05_layout.png. It
+failed only the sign-off's record check, which needs the level's recorded row.
 The layout is shown in kpn_c5_layout.png. Run 13 is the
 release 1.0.1 run of kpn, on the layout of run 10, and run 14 the release 1.1
 run of both levels. Run 08 judged only the
