@@ -35,3 +35,22 @@ kpn_c5,setup_slack_ns,0.01699
 kpn_c5,synth_cells,58509
 kpn_c5,timed_endpoints,52019
 kpn_c5,wire_length_um,406388
+kpn_c5_1g05,bench_array_columns,5
+kpn_c5_1g05,bench_latency_spread,0
+kpn_c5_1g05,bench_tile_cycles,4096
+kpn_c5_1g05,bench_tile_latency,1576
+kpn_c5_1g05,cell_area_um2,10967.6
+kpn_c5_1g05,core_area_um2,32679
+kpn_c5_1g05,cycles_per_pixel_times_columns,20
+kpn_c5_1g05,die_area_um2,34303.8
+kpn_c5_1g05,excepted_endpoints,21062
+kpn_c5_1g05,exceptions,18
+kpn_c5_1g05,hold_slack_ns,0.023159
+kpn_c5_1g05,max_delays_ns,10.95
+kpn_c5_1g05,period_ns,0.95
+kpn_c5_1g05,power_mw,33.2503
+kpn_c5_1g05,setup_slack_ns,0.01133
+kpn_c5_1g05,synth_cells,61844
+kpn_c5_1g05,timed_endpoints,52019
+kpn_c5_1g05,whole_tile_4k30_frame_share,0.952566
+kpn_c5_1g05,wire_length_um,410976
