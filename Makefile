@@ -312,7 +312,7 @@ unit:
 # through placement with its equivalence proof, the early sign-off on the
 # placed DEF and the project's own checks that need no routed layout.
 # The levels run side by side with CI_THREADS each.
-CI_THREADS ?= 7
+CI_THREADS ?= 5
 
 ci:
 	$(MAKE) --output-sync=recurse -j $(words $(LEVELS)) $(CI_LEVELS) THREADS=$(CI_THREADS)

@@ -672,3 +672,120 @@ activity of the sustained workload, gives 32.1 mW for one instance, 23.2 mW of
 it in the macros and 1.3 mW of leakage, and a static IR drop of 0.66%
 (4.16 mV) on the worst rail. These are estimates on the same terms as section
 7.
+
+
+10 Speed grade at 1.05 GHz
+==========================
+
+The speed grade, kpn_c5_1g05, is the five-column grade closed at a clk period
+of 0.95 ns (1.053 GHz) in the five-column grade's outline, so that either
+five-column grade fits the same place in the ISP. Its views are built by
+``make signoff`` under ``build/kpn_c5_1g05/views`` with the same file names,
+and its top module is also named kpn_top. Everything in section 9 holds for
+the grade except the figures below, which come from its record run, run record
+"16 Record run of kpn_c5_1g05", and the views of the same layout.
+
+10.1 Outline, pins and clocks
+-----------------------------
+
+The die, the core, the pins and the macro row are those of section 9.1. clk
+runs at 1.053 GHz in func mode and at 100 MHz in shift mode, and pclk at
+100 MHz, as in section 2.1. The port budgets are those of section 3: 400 ps
+for the input stream and 450 ps for the output stream, counted from the mean
+clock arrival at the block's registers, which leaves the block 50 ps less of
+each stream path than the 1.0 GHz grades. The resets' minimum low times of
+section 2.2 are counted in clock cycles, so at 0.95 ns rst_n needs
+4 pclk + 4 clk = 43.8 ns.
+
+10.2 Stream contract
+--------------------
+
+The grade computes one tile every 4,096 cycles (3,891.2 ns), 4 cycles per
+pixel or 263.2 Mpix/s. HWCFG reads 0x00000585, as at kpn_c5. A 4K30 frame sent
+as whole tiles gives a tile every 4,085.0 ns, about 4,299 cycles, so the
+grade has 203 cycles a tile to spare and a frame share of 0.9526. The output
+start stays constant at 1,576 cycles after a tile's last input beat as long
+as m_axis_tready is held high and each tile's last beat comes at least 4,096
+cycles after the previous one. A downstream that raises tready only in answer
+to tvalid costs 512 cycles a tile, 4,608 in all, which is a share of 1.0716,
+so the grade then misses the whole-tile 4K30 rate.
+
+10.3 Clock insertion and skew
+-----------------------------
+
+The figures below come from the project's clock report on the grade's routed
+layout with extracted wires, over the registers of each clock.
+
+=====  ======  ==================  =========
+Clock  Corner  Insertion (ps)      Skew (ps)
+=====  ======  ==================  =========
+clk    SS      238.5 to 266.8      28.3
+pclk   SS      159.1 to 167.4      8.3
+clk    FF      135.6 to 152.5      16.9
+pclk   FF      95.1 to 100.2       5.1
+=====  ======  ==================  =========
+
+10.4 Standalone constraints
+---------------------------
+
+The grade has its own six standalone SDCs, made as section 3.2 describes from
+its hand-off netlist and SPEF, with clk at 950 ps and every bound of one clk
+period at 950 ps. Their clk reference registers are
+u_core.u_fm_pack.g_slot[4].pixel_q[27] at SS (arrival 218.6 to 256.1 ps),
+u_softmax.g_group[1].logit_q[21] at TT (158.4 to 185.4 ps) and
+u_core.u_mac_array.g_column[4].g_row[4].g_lower.u_pe.product[9] at FF
+(125.2 to 146.3 ps). The read-back of the grade's views matched every object,
+gave the same check_setup findings and the same reference registers, and its
+largest difference was 0.10 ps. The func-mode port slacks are given below in
+ps, with the project's constraints and the standalone SDC.
+
+======  ==============  =========  ============  =========  ============
+Corner  Ports           Setup      Setup         Hold       Hold
+                        (project)  (standalone)  (project)  (standalone)
+======  ==============  =========  ============  =========  ============
+SS      s_axis inputs   102.4      102.4         78.8       78.7
+SS      s_axis_tready   121.9      121.8         158.9      158.9
+SS      m_axis_tready   229.8      229.8         86.5       86.4
+SS      m_axis outputs  134.9      134.8         136.7      136.7
+SS      APB inputs      3965.7     3965.7        89.1       89.1
+SS      APB outputs     4462.2     4462.2        170.2      170.2
+TT      s_axis inputs   222.2      222.1         51.4       51.4
+TT      s_axis_tready   234.8      234.8         105.8      105.7
+TT      m_axis_tready   310.3      310.2         52.0       52.0
+TT      m_axis outputs  227.9      227.9         90.7       90.6
+FF      s_axis inputs   284.4      284.3         31.8       31.7
+FF      s_axis_tready   300.0      299.9         75.1       75.0
+FF      m_axis_tready   350.2      350.2         33.5       33.4
+FF      m_axis outputs  282.2      282.1         64.5       64.4
+======  ==============  =========  ============  =========  ============
+
+In shift mode the scan inputs have 23.6 ps of hold at FF and the scan outputs
+93.2 ps. The grade's Liberty views read back as given below, from the clk pin
+with a 10 fF load on m_axis_tvalid.
+
+===========================  =====  =====  =====
+Figure (ps)                  SS     TT     FF
+===========================  =====  =====  =====
+clk to m_axis_tvalid, late   533.7  390.2  307.6
+clk to m_axis_tvalid, early  397.7  291.6  229.7
+s_axis_tvalid setup          184.2  124.1  96.5
+s_axis_tvalid hold           104.5  87.2   74.3
+===========================  =====  =====  =====
+
+10.5 Scan
+---------
+
+The grade's chains hold the same registers as those of section 9.5, with the
+same lengths: 1,391, 1,392, 1,392, 1,392, 1,397, 1,392 and 1,392 clk flops in
+chains 0 to 6 and 286 pclk flops in chain 7.
+
+10.6 Power
+----------
+
+The sign-off power analysis of the grade at the slow corner, with the
+activity of the sustained workload, gives 33.3 mW for one instance, 24.0 mW of
+it in the macros and 1.5 mW of leakage, and a static IR drop of 0.70%
+(4.41 mV) on the worst rail. These are estimates on the same terms as section
+7. Against kpn_c5 at 1.0 GHz the total grows by 1.2 mW (3.6%) and the macros'
+share by 0.8 mW. The powers set for IR analysis (section 7) are the same for
+every grade.

@@ -7,9 +7,11 @@ kernel for each of the 32x32 inner pixels with a fixed INT8 network of 140
 multiply-accumulates per pixel, applies the kernel to the raw pixels and sends
 the tile on a 24-bit AXI4-Stream. Weights for eight sensor-gain settings are
 loaded over APB. The block is a flat ASAP7 layout with five SRAM macros,
-closed at 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV, in two grades: kpn, with
-four array columns and about 55,000 cells, for 4K24, and kpn_c5, with five
-columns and about 58,000 cells, for 4K30.
+closed at SS, 0.63 V, 100 C with 5% OCV, in three grades. kpn, with four
+array columns and about 55,000 cells, serves 4K24 at 1.0 GHz, and kpn_c5,
+with five columns and about 58,000 cells, serves 4K30 at 1.0 GHz.
+kpn_c5_1g05 is the five-column block closed at a 0.95 ns clock (1.053 GHz)
+in kpn_c5's outline, so that a 4K30 frame sent as whole tiles fits.
 
 ![Routed layout of kpn](runs/signoff_layout.png)
 
@@ -17,49 +19,59 @@ columns and about 58,000 cells, for 4K30.
 
 The kpn figures come from the release 1.0.1 run of `make signoff LEVELS=kpn
 SIGNOFF_ARGS=--release` on commit 527d753 (`runs/13_release_1_0_1.rst`), on
-the layout of release 1.0. The kpn_c5 figures come from its record run on
-commit 1ffc11c (`runs/12_c5_record.rst`). The release 1.1 run of `make signoff
-SIGNOFF_ARGS=--release` on commit 68f0fed rebuilt both layouts byte for byte
-and judged both levels (`runs/14_release_1_1.rst`). Setup is at SS with 30 ps
-of uncertainty and 5% derates, hold at FF and SS with 10 ps. Figures that rest
-on the SRAMs' typical-only timing and power views are estimates.
+the layout of release 1.0, and the kpn_c5 figures from its record run on
+commit 1ffc11c (`runs/12_c5_record.rst`). The release 1.1 run on commit
+68f0fed rebuilt both layouts byte for byte and judged both levels
+(`runs/14_release_1_1.rst`). The kpn_c5_1g05 figures come from its record run
+in the working copy of commit 593ef7f (`runs/16_c5_1g05_record.rst`), on the
+layout of its first sign-off run, run 15 (`runs/15_speed_grade_layout.rst`).
+Setup is at SS with 30 ps of uncertainty and 5% derates, hold at FF and SS
+with 10 ps. Figures that rest on the SRAMs' typical-only timing and power
+views are estimates.
 
-| Target | Specification | kpn (4 columns) | kpn_c5 (5 columns) | Source |
-|---|---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +12.8 ps, TNS 0 (func, SS) | setup WNS +17.0 ps, TNS 0 (func, SS) | sign-off slack |
-| Hold | met at FF, 10 ps uncertainty | +24.0 ps func, +18.8 ps shift (FF); +50.4 ps func (SS) | +23.7 ps func, +19.9 ps shift (FF); +47.7 ps func (SS) | sign-off slack |
-| APB clock | 100 MHz, asynchronous to clk | met; 784 crossings, all listed and checked | met; 776 crossings, all listed and checked | sign-off slack, crossings |
-| Port budgets | s_axis 400 ps, m_axis 450 ps, APB 5 ns, shift 5 ns | applied from the mean clock arrival; port skew 13.7 ps | the same; port skew 13.1 ps | sign-off sdc, clocks |
-| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off slack |
-| Full scan, clock gating | every flop scanned, clock gates throughout | 9,500 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | scan shift simulation, floorplan and scan check |
-| Outline | 1.6:1, long west to east, 54% at freeze | core 226.26 x 140.40 um, die 33,370 um2 (goal at most 33,370); 54.2% at the start | core 229.23 x 142.56 um, die 34,304 um2 (goal at most 34,304); 54.3% at the start | floorplan check, sign-off goals |
-| Layers | signals to M7, M8 and M9 for power | signal wiring on M2 to M7 | signal wiring on M2 to M7 | sign-off routing, floorplan check |
-| Static IR drop | within 2.5% per rail | 1.00% (6.33 mV), estimate | 0.66% (4.16 mV), estimate | sign-off ir |
-| Vt mix | SLVT at most 25% of cells | SLVT 9.5%, LVT 18.4%, RVT 72.1% | SLVT 9.9%, LVT 19.1%, RVT 71.0% | Vt mix check |
-| Throughput | 20/C cycles per pixel at an accepted C (4 to 6) | 5,120 cycles per tile, 20.0; 200 Mpix/s (4K24) | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | bench workload, sign-off goals |
-| Constant output start | the same for all tiles and gains | 1,578 cycles after the last input beat, spread 0 | 1,576 cycles, spread 0 | bench paced, sign-off goals |
-| Logit to output | at most 22 cycles | 21 (20 to the kernel-apply register, 1 in the output stage) | 21 | softmax unit bench |
-| Backpressure | no beat lost or repeated, bit-exact | passes on two random seeds and a downstream that waits for tvalid | the same | bench backpressure, lazy_ready |
-| Stall path | one cycle, no multicycle exception | worst setup from the ready flop +144.6 ps (s_axis_tready), +199.5 ps to clock-gate enables, +336.7 ps to SRAM enables (SS); no exception, whole or in part | +203.7 ps, +261.0 ps, +324.9 ps; no exception | stall report, sign-off slack |
-| Hand-off netlist | equal to the RTL | final netlist proved at all 1,318 compare points | all 1,327 compare points proved | final-netlist equivalence |
-| Size | about 50,000 cells (estimate); kpn_c5 at most 126,000 | 55,614 cells after synthesis | 58,509 cells after synthesis | sign-off size |
-| Power | no target | 31.3 mW on the workload, 23.2 mW of it in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | sign-off power |
-| Clock tree | budgets of the specification | clk insertion 216 to 246 ps, skew 30 ps (SS); 126 to 145 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | clock report |
+| Target | Specification | kpn (4 columns) | kpn_c5 (5 columns) | kpn_c5_1g05 (5 columns, 0.95 ns) | Source |
+|---|---|---|---|---|---|
+| Core clock | 1.0 GHz (kpn_c5_1g05: 0.95 ns) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +12.8 ps, TNS 0 (func, SS) | setup WNS +17.0 ps, TNS 0 (func, SS) | setup WNS +11.3 ps, TNS 0 (func, SS) | sign-off slack |
+| Hold | met at FF, 10 ps uncertainty | +24.0 ps func, +18.8 ps shift (FF); +50.4 ps func (SS) | +23.7 ps func, +19.9 ps shift (FF); +47.7 ps func (SS) | +23.7 ps func, +23.2 ps shift (FF); +48.6 ps func (SS) | sign-off slack |
+| APB clock | 100 MHz, asynchronous to clk | met; 784 crossings, all listed and checked | met; 776 crossings, all listed and checked | met; 776 crossings, all listed and checked | sign-off slack, crossings |
+| Port budgets | s_axis 400 ps, m_axis 450 ps, APB 5 ns, shift 5 ns | applied from the mean clock arrival; port skew 13.7 ps | the same; port skew 13.1 ps | the same; port skew 17.2 ps | sign-off sdc, clocks |
+| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off slack |
+| Full scan, clock gating | every flop scanned, clock gates throughout | 9,500 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | scan shift simulation, floorplan and scan check |
+| Outline | 1.6:1, long west to east, 54% at freeze; kpn_c5_1g05 in kpn_c5's outline | core 226.26 x 140.40 um, die 33,370 um2 (goal at most 33,370); 54.2% at the start | core 229.23 x 142.56 um, die 34,304 um2 (goal at most 34,304); 54.3% at the start | kpn_c5's core and die, 34,304 um2 (goal at most 34,304); 55.0% at the start | floorplan check, sign-off goals |
+| Layers | signals to M7, M8 and M9 for power | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7 | sign-off routing, floorplan check |
+| Static IR drop | within 2.5% per rail | 1.00% (6.33 mV), estimate | 0.66% (4.16 mV), estimate | 0.70% (4.41 mV), estimate | sign-off ir |
+| Vt mix | SLVT at most 25% of cells | SLVT 9.5%, LVT 18.4%, RVT 72.1% | SLVT 9.9%, LVT 19.1%, RVT 71.0% | SLVT 11.5%, LVT 20.3%, RVT 68.2% | Vt mix check |
+| Throughput | 20/C cycles per pixel at an accepted C (4 to 6) | 5,120 cycles per tile, 20.0; 200 Mpix/s (4K24) | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | 4,096 cycles per tile, 20.0; 263.2 Mpix/s | bench workload, sign-off goals |
+| Whole-tile 4K30 frame | kpn_c5_1g05: share at most 1.0 | not a target | 1.0027, not met (finding G1) | 0.9526 | sign-off goals |
+| Constant output start | the same for all tiles and gains | 1,578 cycles after the last input beat, spread 0 | 1,576 cycles, spread 0 | 1,576 cycles, spread 0 | bench paced, sign-off goals |
+| Logit to output | at most 22 cycles | 21 (20 to the kernel-apply register, 1 in the output stage) | 21 | 21 (19.95 ns) | softmax unit bench |
+| Backpressure | no beat lost or repeated, bit-exact | passes on two random seeds and a downstream that waits for tvalid | the same | the same | bench backpressure, lazy_ready |
+| Stall path | one cycle, no multicycle exception | worst setup from the ready flop +144.6 ps (s_axis_tready), +199.5 ps to clock-gate enables, +336.7 ps to SRAM enables (SS); no exception, whole or in part | +203.7 ps, +261.0 ps, +324.9 ps; no exception | +237.4 ps (s_axis_tready), +188.1 ps (clock-gate enables), +311.4 ps (SRAM enables); no exception | stall report, sign-off slack |
+| Hand-off netlist | equal to the RTL | final netlist proved at all 1,318 compare points | all 1,327 compare points proved | all 1,327 compare points proved | final-netlist equivalence |
+| Size | about 50,000 cells (estimate); five columns at most 126,000 | 55,614 cells after synthesis | 58,509 cells after synthesis | 61,844 cells after synthesis | sign-off size |
+| Power | no target | 31.3 mW on the workload, 23.2 mW of it in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | 33.3 mW, 24.0 mW in the macros, estimate | sign-off power |
+| Clock tree | budgets of the specification | clk insertion 216 to 246 ps, skew 30 ps (SS); 126 to 145 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 239 to 267 ps, 28 ps (SS); 136 to 153 ps, 17 ps (FF) | clock report |
 
-Both grades are signed off: their runs ended with SIGNOFF PASS, with the lock
-compared, the record check judged and every planted fault caught, and every
-check of the project's own passed on the same builds. Coverage is 100% of
-lines and 98.9% of branches at both widths. The mutation check caught 30 of 30
-mutants at kpn and 29 of 30 at kpn_c5, and 20 of 20 in control logic at both.
-The one survivor at kpn_c5 rounds negative ties in the fifth column's upper
-requantizer differently, which no output pixel of the top-level bench shows;
-the requantizer unit bench catches it (`runs/11_c5_layout.rst`).
+kpn and kpn_c5 are signed off: their release runs ended with SIGNOFF PASS,
+with the lock compared, the record check judged and every planted fault
+caught, and every check of the project's own passed on the same builds.
+kpn_c5_1g05 ended SIGNOFF PASS in its record run, which compares no record,
+and every own check passed on the same layout in run 15.
 
-Both grades meet the rate of 20/C cycles per pixel. A frame sent as whole
+Coverage is 100% of lines and 98.9% of branches at both widths. The mutation
+check caught 30 of 30 mutants at kpn and 29 of 30 at both five-column levels,
+and 20 of 20 in control logic at all three. The one survivor at five columns
+rounds negative ties in the fifth column's upper requantizer differently,
+which no output pixel of the top-level bench shows; the requantizer unit bench
+catches it (`runs/11_c5_layout.rst`).
+
+All grades meet the rate of 20/C cycles per pixel. A frame sent as whole
 tiles, 8,160 tiles for 2,160 lines, needs 0.27% more cycles than 1.0 GHz gives
-at 4K30 with kpn_c5, and likewise at 4K24 with kpn, so the ISP must give a
-frame at least 8,160 tile periods or a clock of at least 1.0027 GHz
-(`doc/design_review.rst`, finding G1).
+at 4K30 with kpn_c5, and likewise at 4K24 with kpn, so at those grades the ISP
+must give a frame at least 8,160 tile periods (`doc/design_review.rst`,
+finding G1). kpn_c5_1g05 takes such a frame with 4.7% to spare, as long as
+m_axis_tready is held high and each tile's last beat comes at least 4,096
+cycles after the previous one.
 
 ## RTL freeze
 
@@ -83,6 +95,14 @@ outline was derived by the same rule from its own synthesis (58,514 cells,
 8,637 um2 of cell footprints) and frozen at 229.23 x 142.56 um after a review
 of the grade's plan (specification section 16, design review section 4).
 
+The speed grade kpn_c5_1g05 builds the same five-column RTL for a 0.95 ns
+clock in kpn_c5's outline (specification section 17, design review section
+5). Its design description (`designs/kpn_c5_1g05.json`) gives the period, and
+the functional constraints take the clk period and every bound of one clk
+period from the level's design description, so synthesis maps the netlist
+for that period. Its layout settings source kpn_c5's. Adding the grade left
+the netlists and final DEFs of kpn and kpn_c5 unchanged byte for byte.
+
 ## Releases
 
 | Release | Commit | Run record | Change |
@@ -95,9 +115,9 @@ Since 1.0, three weaknesses listed then no longer hold: the standalone SDCs
 are exact at every corner, the stall report agrees with the sign-off and
 catches an exception on part of the stall tree, and the hand-off netlist has
 a full proof. The datasheet in `doc/release.rst` gives the signed-off figures
-of both grades, the hand-off views and what stays open, and
+of the three grades, the hand-off views and what stays open, and
 `doc/integration.rst` describes each view and its limits, with section 9 for
-the five-column grade.
+the five-column grade and section 10 for the speed grade.
 
 ## Documents
 
@@ -105,7 +125,7 @@ the five-column grade.
 - `doc/interface.rst`: everything seen at the ports and registers
 - `doc/integration.rst`: notes for the ISP integration team
 - `doc/design_review.rst`: the review findings and the test that covers each
-- `doc/release.rst`: the release datasheet of both grades
+- `doc/release.rst`: the release datasheet of the three grades
 - `runs/`: the table of layout runs and a record of each run that decided something
 
 ## Building and testing
@@ -114,16 +134,18 @@ The test command, which CI runs, is
 
     make ci
 
-It runs, for kpn and kpn_c5 side by side with seven threads each, the
-function checks of sign-off (lock, design, bench, mutants, coverage), the
-four-state reset simulation, the flow through detailed placement, the
-floorplan and scan check, the early sign-off on the placed DEF and the
-equivalence proof of the placed netlist against the RTL, and then the unit
-benches at both widths.
+It runs, for kpn, kpn_c5 and kpn_c5_1g05 side by side with five threads
+each, the function checks of sign-off (lock, design, bench, mutants,
+coverage), the four-state reset simulation, the flow through detailed
+placement, the floorplan and scan check, the early sign-off on the placed DEF
+and the equivalence proof of the placed netlist against the RTL, and then the
+unit benches at both widths.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, including
-the ECO stage on the routed database (scan-enable limits and shift-mode hold),
-and the hand-off views under `build/kpn/views` and `build/kpn_c5/views` (GDS,
+`make signoff` rebuilds the three levels from a clean checkout to GDS,
+including the ECO stage on the routed database (scan-enable limits and
+shift-mode hold), the final timing on the sign-off's extraction
+(`build/LEVEL/reports/final_timing.txt`) and the hand-off views under
+`build/LEVEL/views` (GDS,
 LEF, Liberty and SPEF for SS, TT and FF, the routed netlist and a standalone
 SDC for each mode and corner). For each level it runs the whole sign-off and
 then the project's own checks: floorplan and scan, the proof of the final
@@ -131,7 +153,8 @@ netlist, Vt mix, the clock report, the stall report, scan shift through every
 chain and the four-state reset simulation; then the unit benches with the
 logit-to-output latency. `make signoff LEVELS=kpn` takes one level, and
 `SIGNOFF_ARGS=--release` applies the release bars. `make views-readback
-LEVEL=...` reads a level's views back once. The vectors in `tests/cases` are
+LEVEL=...` reads a level's views back once, and `make path-classes LEVEL=...`
+gives the worst slack of each path class of its final layout. The vectors in `tests/cases` are
 committed with their generators in `model/`.
 
 `build/` is meant to be a link to a scratch folder. Every stage is redone when
@@ -160,4 +183,4 @@ OpenROAD flow scripts installation (`$FLOW_HOME/platforms/asap7`).
 | `tools/` | tool-specific scripts and make include |
 | `scripts/` | the project's own layout checks |
 | `signoff/` | sign-off configuration of each level and their locked limits |
-| `designs/` | the design description of the five-column grade |
+| `designs/` | the design descriptions of the five-column grade and of its speed grade |
