@@ -146,6 +146,21 @@ G4    The grade's macro positions were not given,     low       Section 16.7 giv
       so its floorplan could not be checked                     layout beside the block's                           centring) on both levels
 ====  ==============================================  ========  ==================================================  ===================================================
 
+Finding G1 is answered by the speed grade of section 5 for an ISP that sends
+whole tiles. The whole-tile frame share, 8,160 tiles a frame at each grade's
+format and frame rate times the tile period, is given for each grade below.
+The speed grade's figure is the sign-off goal of its release run (run record
+"17 Release 1.2"), and the others follow from the same tile cycles and
+periods.
+
+===========  ==========  ============  ===========  =====================
+Grade        Format      Tile period   Clock        Whole-tile frame share
+===========  ==========  ============  ===========  =====================
+kpn          4K24        5,120 cycles  1.0 ns       1.0027, not met
+kpn_c5       4K30        4,096 cycles  1.0 ns       1.0027, not met
+kpn_c5_1g05  4K30        4,096 cycles  0.95 ns      0.9526, met
+===========  ==========  ============  ===========  =====================
+
 The output stage, the stall and reset rules, the latency of 21 cycles against
 22 and the outline arithmetic were recomputed with no fault. Four points could
 not be shown from the documents: the depth of the raw-window storage at

@@ -3,11 +3,13 @@ Basilisk-KPN release datasheet
 ===============================
 
 Basilisk-KPN is the kernel-prediction spatial denoiser of a phone camera ISP,
-delivered as a flat ASAP7 hard block with five SRAM macros, in two grades. The
-four-column block, kpn, delivers 4K24, and the five-column grade, kpn_c5,
-delivers 4K30 at the same 1.0 GHz clock. Release 1.1 is commit 68f0fed, judged
-by the release run of run record "14 Release 1.1", which ended with SIGNOFF
-PASS at both levels and every check of the project's own passing on the same
+delivered as a flat ASAP7 hard block with five SRAM macros, in three grades.
+The four-column block, kpn, delivers 4K24, and the five-column grade, kpn_c5,
+delivers 4K30 at the same 1.0 GHz clock. The speed grade, kpn_c5_1g05, is the
+five-column block at 1.053 GHz (0.95 ns) in kpn_c5's outline, which takes a
+4K30 frame sent as whole tiles. Release 1.2 is commit 4e6e4e6, judged by the
+release run of run record "17 Release 1.2", which ended with SIGNOFF PASS at
+the three levels and every check of the project's own passing on the same
 builds.
 
 1 Releases
@@ -26,81 +28,102 @@ Release  Commit   Run record             Change
                                          exception
 1.1      68f0fed  14 Release 1.1         the five-column grade kpn_c5 beside kpn, whose
                                          final DEF is unchanged
+1.2      4e6e4e6  17 Release 1.2         the speed grade kpn_c5_1g05 beside kpn and kpn_c5,
+                                         whose final DEFs are unchanged; the clk period
+                                         of each level taken from its design description;
+                                         final timing on the sign-off's extraction
 =======  =======  =====================  ==================================================
 
-The layout of kpn has not changed since release 1.0. Its final DEF in the runs
-of releases 1.0.1 and 1.1 equals that of release 1.0 byte for byte.
+The layout of kpn has not changed since release 1.0, nor that of kpn_c5 since
+release 1.1. Their final DEFs in the later release runs equal the first ones
+byte for byte.
 
 2 Configuration
 ===============
 
-The two grades differ only in the array width, as given below.
+The grades differ in the array width and the core clock, as given below.
 
-=========================  =========================  =========================
-Parameter                  kpn                        kpn_c5
-=========================  =========================  =========================
-Core clock                 1.0 GHz at SS, 0.63 V,     the same
-                           100 C, with 5% OCV
-APB clock                  100 MHz, asynchronous      the same
-Array                      8 rows x 4 columns         8 rows x 5 columns
-Tile                       36 x 36 input pixels,      the same
-                           32 x 32 output pixels
-Tile period                5,120 cycles               4,096 cycles
-Cycles per output pixel    5                          4
-Output rate                200 Mpix/s (4K24 needs     250 Mpix/s (4K30 needs
-                           199.1)                     248.8)
-HWCFG                      0x00000784                 0x00000585
-Instances in the ISP       two, one in each camera    two, one in each camera
-                           pipe                       pipe
-=========================  =========================  =========================
+=========================  ====================  ====================  ====================
+Parameter                  kpn                   kpn_c5                kpn_c5_1g05
+=========================  ====================  ====================  ====================
+Core clock at SS, 0.63 V,  1.0 GHz (1.0 ns)      1.0 GHz (1.0 ns)      1.053 GHz (0.95 ns)
+100 C, with 5% OCV
+APB clock                  100 MHz,              the same              the same
+                           asynchronous
+Array                      8 rows x 4 columns    8 rows x 5 columns    8 rows x 5 columns
+Tile                       36 x 36 input and     the same              the same
+                           32 x 32 output
+                           pixels
+Tile period                5,120 cycles          4,096 cycles          4,096 cycles
+Cycles per output pixel    5                     4                     4
+Output rate                200 Mpix/s (4K24      250 Mpix/s (4K30      263.2 Mpix/s
+                           needs 199.1)          needs 248.8)
+Whole-tile frame share     1.0027 at 4K24        1.0027 at 4K30        0.9526 at 4K30
+HWCFG                      0x00000784            0x00000585            0x00000585
+Outline                    33,370 um2            34,304 um2            34,304 um2, that of
+                                                                       kpn_c5
+Instances in the ISP       two, one in each      two, one in each      two, one in each
+                           camera pipe           camera pipe           camera pipe
+=========================  ====================  ====================  ====================
 
-Both grades meet the requirements' rate of 20/C cycles a pixel. A frame sent
-as whole tiles is 8,160 tiles, however, and at 1.0 GHz either grade then falls
-0.27% short of its format's frame rate: the ISP must give a frame at least
-8,160 tile periods, or clock the block at 1.0027 GHz or more (Basilisk-KPN
-specification, section 16.2; design review, finding G1).
+Every grade meets the requirements' rate of 20/C cycles a pixel. A frame sent
+as whole tiles is 8,160 tiles, however, and at 1.0 GHz kpn and kpn_c5 then
+fall 0.27% short of their format's frame rate, so the ISP must give a frame at
+least 8,160 tile periods (Basilisk-KPN specification, section 16.2, and
+design review, finding G1). kpn_c5_1g05 takes such a 4K30 frame with 4.7% to
+spare, as long as m_axis_tready is held high and each tile's last beat comes
+at least 4,096 cycles after the previous one (specification, section 17.2).
 
 3 Signed-off figures
 ====================
 
-The kpn figures below come from the release 1.0.1 run and the kpn_c5 figures
-from the grade's record run (run record 12), whose layouts the release 1.1
-run rebuilt byte for byte and judged. Setup is judged at SS with
-30 ps of uncertainty and 5% derates, hold at FF and SS with 10 ps. Figures
-that rest on the SRAMs' typical-only views are estimates.
+The kpn figures below come from the release 1.0.1 run, the kpn_c5 figures
+from the grade's record run (run record 12) and the kpn_c5_1g05 figures from
+its record run (run record 16). The release 1.2 run rebuilt the three layouts
+and judged them (run record 17). Setup is judged at SS with 30 ps of
+uncertainty and 5% derates, hold at FF and SS with 10 ps. Figures that rest
+on the SRAMs' typical-only views are estimates.
 
-=========================  ================================  ================================  =========================
-Figure                     kpn                               kpn_c5                            Source
-=========================  ================================  ================================  =========================
-Setup WNS                  +12.8 ps, TNS 0 (func, SS)        +17.0 ps, TNS 0 (func, SS)        sign-off slack
-Hold WNS, FF               +24.0 ps func, +18.8 ps shift     +23.7 ps func, +19.9 ps shift     sign-off slack
-Hold WNS, SS               +50.4 ps func                     +47.7 ps func                     sign-off slack
-Die                        230.58 x 144.72 um, 33,370 um2    233.55 x 146.88 um, 34,304 um2    sign-off goals
-Starting utilization       54.2%                             54.3%                             floorplan check
-Cells after synthesis      55,614, 9,500 registers           58,509, 10,034 registers          sign-off size
-Vt mix                     SLVT 9.5%, LVT 18.4%              SLVT 9.9%, LVT 19.1%              Vt mix check
-clk insertion, skew, SS    216 to 246 ps, 30 ps              233 to 261 ps, 28 ps              clock report
-clk insertion, skew, FF    126 to 145 ps, 19 ps              133 to 153 ps, 19 ps              clock report
-Port skew                  13.7 ps                           13.1 ps                           sign-off clocks
-Tile period                5,120 cycles                      4,096 cycles                      bench workload
-Output start, spread       1,578 cycles, 0                   1,576 cycles, 0                   bench paced
-Logit to output            21 cycles (limit 22)              21 cycles (limit 22)              softmax unit bench
-Stall path, worst setup    +144.6 ps (s_axis_tready)         +203.7 ps (s_axis_tready)         stall report
-Final netlist proof        1,318 compare points              1,327 compare points              final-netlist equivalence
-Static IR drop             1.00% (6.33 mV), estimate         0.66% (4.16 mV), estimate         sign-off ir
-Power                      31.3 mW, 23.2 mW in macros        32.1 mW, 23.2 mW in macros        sign-off power
-Coverage                   100% lines, 98.9% branches        100% lines, 98.9% branches        sign-off coverage
-Mutants                    30 of 30, 20 of 20 control        29 of 30, 20 of 20 control        sign-off mutants
-Scan                       8 chains, shift passes            8 chains, shift passes            scan shift
-=========================  ================================  ================================  =========================
+=========================  ========================  ========================  ========================  =========================
+Figure                     kpn                       kpn_c5                    kpn_c5_1g05               Source
+=========================  ========================  ========================  ========================  =========================
+Setup WNS, func SS         +12.8 ps, TNS 0           +17.0 ps, TNS 0           +11.3 ps, TNS 0           sign-off slack
+Hold WNS, FF               +24.0 ps func,            +23.7 ps func,            +23.7 ps func,            sign-off slack
+                           +18.8 ps shift            +19.9 ps shift            +23.2 ps shift
+Hold WNS, SS               +50.4 ps func             +47.7 ps func             +48.6 ps func             sign-off slack
+Die                        230.58 x 144.72 um,       233.55 x 146.88 um,       233.55 x 146.88 um,       sign-off goals
+                           33,370 um2                34,304 um2                34,304 um2
+Starting utilization       54.2%                     54.3%                     55.0%                     floorplan check
+Cells after synthesis      55,614                    58,509                    61,844                    sign-off size
+Registers                  9,500                     10,034                    10,034                    sign-off size
+Vt mix                     SLVT 9.5%, LVT 18.4%      SLVT 9.9%, LVT 19.1%      SLVT 11.5%, LVT 20.3%     Vt mix check
+clk insertion, skew, SS    216 to 246 ps, 30 ps      233 to 261 ps, 28 ps      239 to 267 ps, 28 ps      clock report
+clk insertion, skew, FF    126 to 145 ps, 19 ps      133 to 153 ps, 19 ps      136 to 153 ps, 17 ps      clock report
+Port skew                  13.7 ps                   13.1 ps                   17.2 ps                   sign-off clocks
+Tile period                5,120 cycles              4,096 cycles              4,096 cycles              bench workload
+Output start, spread       1,578 cycles, 0           1,576 cycles, 0           1,576 cycles, 0           bench paced
+Logit to output            21 cycles (limit 22)      21 cycles                 21 cycles, 19.95 ns       softmax unit bench
+Stall path, worst setup    +144.6 ps                 +203.7 ps                 +188.1 ps                 stall report
+                           (s_axis_tready)           (s_axis_tready)           (clock-gate enable)
+Final netlist proof        1,318 compare points      1,327 compare points      1,327 compare points      final-netlist equivalence
+Static IR drop, estimate   1.00% (6.33 mV)           0.66% (4.16 mV)           0.70% (4.41 mV)           sign-off ir
+Power, estimate            31.3 mW, 23.2 mW in       32.1 mW, 23.2 mW in       33.3 mW, 24.0 mW in       sign-off power
+                           macros                    macros                    macros
+Coverage                   100% lines,               100% lines,               100% lines,               sign-off coverage
+                           98.9% branches            98.9% branches            98.9% branches
+Mutants                    30 of 30, 20 of 20        29 of 30, 20 of 20        29 of 30, 20 of 20        sign-off mutants
+                           control                   control                   control
+Scan                       8 chains, shift passes    8 chains, shift passes    8 chains, shift passes    scan shift
+=========================  ========================  ========================  ========================  =========================
 
 4 Hand-off views
 ================
 
 ``make signoff`` builds every view below from a clean checkout, under
-``build/kpn/views`` and ``build/kpn_c5/views``, with the same file names for
-both grades. The Basilisk-KPN integration notes describe each view and its
-limits, and section 9 of the notes gives the grade's own figures.
+``build/kpn/views``, ``build/kpn_c5/views`` and ``build/kpn_c5_1g05/views``,
+with the same file names for every grade. The Basilisk-KPN integration notes
+describe each view and its limits, and sections 9 and 10 of the notes give
+the five-column grades' own figures.
 
 ==========================  =================================================
 View                        Files
@@ -138,24 +161,32 @@ Estimates:
 Limits of the checks, as the sign-off command reported them:
 
 - The sign-off's comparison of the synthesized netlist with the RTL is not a
-  full proof: 956 of 29,449 compare points at kpn and 1,198 of 31,051 at
-  kpn_c5 rest on 20,000 random cycles. The project's equivalence job proves
+  full proof: 956 of 29,449 compare points at kpn, 1,198 of 31,051 at kpn_c5
+  and 1,196 of 31,051 at kpn_c5_1g05 rest on 20,000 random cycles. The project's equivalence job proves
   the placed netlist (in CI) and the final, routed netlist (in ``make
   signoff``) of each level equal to the RTL at every compare point.
 - The DRC deck ran on part of the die's windows, and markers in rules that
   stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced
   metal and vias to the cells' pins without device extraction.
 - The mutation check set aside some mutants by rule, without proof, and drew
-  others in their place. At kpn every drawn mutant was caught. At kpn_c5 one
-  survived (rtl/kpn_requant.sv line 90 in the fifth column's upper
+  others in their place. At kpn every drawn mutant was caught. At both five-column
+  levels one survived (rtl/kpn_requant.sv line 90 in the fifth column's upper
   requantizer), which the top-level bench cannot see and the requantizer unit
   bench catches (run record 11).
 - The crossing of rst_n in shift mode is listed with a reason and not verified.
 
 Known weaknesses:
 
-- A 4K30 or 4K24 frame of whole tiles needs 0.27% more cycles than 1.0 GHz
-  gives (section 2).
+- At kpn and kpn_c5, a 4K30 or 4K24 frame of whole tiles needs 0.27% more
+  cycles than 1.0 GHz gives (section 2). kpn_c5_1g05 covers it only with
+  m_axis_tready held high.
+- At kpn_c5_1g05 the macros switch 5.3% faster than at 1.0 GHz, while the IR
+  analysis takes the requirements' macro powers, which are the same for every
+  grade. No IR run with scaled macro powers was made, and the drop scaled by
+  1.053 x 1.1 would still be only 0.81%.
+- No check judges the macros' own hold times at FF with a derate, and the
+  scan shift simulation runs without cell delays, so shift-mode hold rests on
+  the sign-off's timing alone (design review, finding P4).
 - The Liberty views leave out path exceptions with -through or -to, so the
   reset and scan inputs carry setup arcs that the ISP need not meet
   (integration notes, section 3.4).

@@ -986,9 +986,9 @@ Final-netlist equivalence           the routed netlist after the ECO stage,
 14.4 Sign-off
 -------------
 
-Sign-off is the installed ``signoff`` command, configured for the level kpn
-and for the five-column grade kpn_c5 (section 16) with the limits of this
-specification. It checks the testbench on RTL and
+Sign-off is the installed ``signoff`` command, configured for the level kpn,
+for the five-column grade kpn_c5 (section 16) and for its speed grade
+kpn_c5_1g05 (section 17) with the limits of this specification. It checks the testbench on RTL and
 netlists, coverage and mutants, equivalence, clock-domain crossings, timing in
 both modes at both corners with extracted parasitics and 5% OCV, port budgets,
 electrical rules, the layout, the power grid and static IR drop, and DRC and
@@ -1000,7 +1000,7 @@ RTL. A full build from a clean checkout to GDS runs the whole sign-off and the
 project's own scripts.
 
 The figures of record come from the release runs named in the README and in
-the run records "13 Release 1.0.1" and "14 Release 1.1". The timing of the
+the run records "13 Release 1.0.1", "14 Release 1.1" and "17 Release 1.2". The timing of the
 block's routed layout, which is that of release 1.0, on
 extracted wires is given below, at SS with 5% OCV and 30 ps setup uncertainty,
 and at FF with 10 ps hold uncertainty.

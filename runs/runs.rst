@@ -33,6 +33,9 @@ Run   Level        Record                      Stage         WNS (ps)   TNS (ps)
 14    kpn_c5       14_release_1_1.rst          sign-off      +17.0      0         +19.9      4           0           19,799
 15    kpn_c5_1g05  15_speed_grade_layout.rst   sign-off      +11.3      0         +23.2      2           0           20,065
 16    kpn_c5_1g05  16_c5_1g05_record.rst       sign-off      +11.3      0         +23.2      2           0           20,065
+17    kpn          17_release_1_2.rst          sign-off      +12.8      0         +18.8      8           0           19,177
+17    kpn_c5       17_release_1_2.rst          sign-off      +17.0      0         +19.9      4           0           19,799
+17    kpn_c5_1g05  17_release_1_2.rst          sign-off      +11.3      0         +23.2      2           0           20,065
 ====  ===========  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
 
 Runs 01 to 03 had the five-column RTL and runs 04 to 10 the four-column
@@ -43,7 +46,8 @@ the ECO stage, passed every check that it ran. Run 12 is its record run from a c
 Run 15 is the first layout of kpn_c5_1g05, the
 five-column grade at a 0.95 ns clock, shown in kpn_c5_1g05_layout.png. It
 failed only the sign-off's record check, which needs the level's recorded row.
-Run 16 is its record run on the same layout.
+Run 16 is its record run on the same layout, and run 17 the release 1.2
+run of the three levels.
 The layout is shown in kpn_c5_layout.png. Run 13 is the
 release 1.0.1 run of kpn, on the layout of run 10, and run 14 the release 1.1
 run of both levels. Run 08 judged only the

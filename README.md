@@ -25,6 +25,10 @@ commit 1ffc11c (`runs/12_c5_record.rst`). The release 1.1 run on commit
 (`runs/14_release_1_1.rst`). The kpn_c5_1g05 figures come from its record run
 in the working copy of commit 593ef7f (`runs/16_c5_1g05_record.rst`), on the
 layout of its first sign-off run, run 15 (`runs/15_speed_grade_layout.rst`).
+The release 1.2 run of `make signoff SIGNOFF_ARGS=--release` on commit
+4e6e4e6 rebuilt the three layouts, those of kpn and kpn_c5 byte for byte as
+released and that of kpn_c5_1g05 as in runs 15 and 16, and judged the three
+levels (`runs/17_release_1_2.rst`).
 Setup is at SS with 30 ps of uncertainty and 5% derates, hold at FF and SS
 with 10 ps. Figures that rest on the SRAMs' typical-only timing and power
 views are estimates.
@@ -52,11 +56,10 @@ views are estimates.
 | Power | no target | 31.3 mW on the workload, 23.2 mW of it in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | 33.3 mW, 24.0 mW in the macros, estimate | sign-off power |
 | Clock tree | budgets of the specification | clk insertion 216 to 246 ps, skew 30 ps (SS); 126 to 145 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 239 to 267 ps, 28 ps (SS); 136 to 153 ps, 17 ps (FF) | clock report |
 
-kpn and kpn_c5 are signed off: their release runs ended with SIGNOFF PASS,
-with the lock compared, the record check judged and every planted fault
-caught, and every check of the project's own passed on the same builds.
-kpn_c5_1g05 ended SIGNOFF PASS in its record run, which compares no record,
-and every own check passed on the same layout in run 15.
+The three grades are signed off: the release 1.2 run ended with SIGNOFF PASS
+at each level, with the lock compared, the record check judged and every
+planted fault caught, and every check of the project's own passed on the same
+builds.
 
 Coverage is 100% of lines and 98.9% of branches at both widths. The mutation
 check caught 30 of 30 mutants at kpn and 29 of 30 at both five-column levels,
@@ -110,6 +113,7 @@ the netlists and final DEFs of kpn and kpn_c5 unchanged byte for byte.
 | 1.0 | abbf7f3 | `runs/10_release.rst` | first signed-off layout of kpn, 4K24 |
 | 1.0.1 | 527d753 | `runs/13_release_1_0_1.rst` | kpn hand-off corrections, layout unchanged: a standalone SDC for every mode and corner, the final netlist fully proved in `make signoff`, the stall report on the sign-off's extraction and judging every exception |
 | 1.1 | 68f0fed | `runs/14_release_1_1.rst` | the five-column grade kpn_c5 for 4K30 beside kpn, whose final DEF is unchanged; scan-enable slew repair in the ECO stage (no change at kpn) |
+| 1.2 | 4e6e4e6 | `runs/17_release_1_2.rst` | the speed grade kpn_c5_1g05 at 0.95 ns for whole-tile 4K30 frames beside kpn and kpn_c5, whose final DEFs are unchanged; the clk period taken from each level's design description; final timing on the sign-off's extraction |
 
 Since 1.0, three weaknesses listed then no longer hold: the standalone SDCs
 are exact at every corner, the stall report agrees with the sign-off and
