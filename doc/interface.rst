@@ -204,7 +204,8 @@ register, ends with pslverr high and has no effect; such reads return 0.
 ======  ============  ======  ============  ===================================
 Offset  Name          Access  Reset         Function
 ======  ============  ======  ============  ===================================
-0x000   ID            RO      0x4B504E01    block identifier and version
+0x000   ID            RO      0x4B504E01    block identifier and version,
+                                              0x4B504E02 at kpn_c5_eco1
 0x004   HWCFG         RO      see 5.2       array size and output beat period
 0x008   CTRL          RW      0x00000000    interrupt enables
 0x00C   STATUS        RW1C    0x00000000    sticky events and busy flags
@@ -231,8 +232,11 @@ HWCFG         7:4    ROWS             RO      number of array rows (8)
 HWCFG         12:8   BEAT_PERIOD      RO      clk cycles between output beats, ceil(25/COLUMNS)
 CTRL          0      FRAME_IRQ_EN     RW      irq follows STATUS.FRAME_ERR
 CTRL          1      CANCEL_IRQ_EN    RW      irq follows STATUS.WM_CANCEL
+CTRL          2      SLIP_IRQ_EN      RW      irq follows STATUS.START_SLIP (kpn_c5_eco1 only)
 STATUS        0      FRAME_ERR        RW1C    an input tile had an early or missing tlast
 STATUS        1      WM_CANCEL        RW1C    a core reset cancelled an accepted weight command
+STATUS        2      START_SLIP       RW1C    a tile's first output beat came later than the
+                                              constant output start (kpn_c5_eco1 only)
 STATUS        8      WM_BUSY          RO      a weight command is pending
 STATUS        9      CORE_RESET       RO      the core is in reset, as seen from pclk
 TILE_COUNT    15:0   COUNT            RO      output tiles completed since the core reset, wraps
@@ -241,9 +245,20 @@ WM_CMD        31:0   CMD              WO      1 writes WM_WDATA to ADDR, 2 reads
 ============  =====  ===============  ======  ====================================================
 
 WM_CMD reads as 0 without an error. irq is high while (STATUS[1:0] &
-CTRL[1:0]) is not zero. Writing 1 to a sticky
+CTRL[1:0]) is not zero, and at kpn_c5_eco1 while (STATUS[2:0] & CTRL[2:0]) is
+not zero. Writing 1 to a sticky
 STATUS bit clears it, and writing 0 leaves it. A sticky bit that is set and
 cleared in the same cycle stays set.
+
+At kpn_c5_eco1, STATUS.START_SLIP is set when a tile's first output beat is
+offered more than 1,576 clk cycles after the cycle in which its last input
+beat was accepted, counting from that handshake to the first cycle in which
+m_axis_tvalid is high with the beat. A tile dropped for a framing error, or cut
+by a core reset before its first beat, never sets it. The bit is set about 4
+pclk cycles after the late beat is offered. presetn clears it and loses a slip
+that is still crossing to pclk. rst_n leaves it as it is, and a slip offered
+less than 4 pclk cycles before rst_n falls may be lost. The other levels have
+neither START_SLIP nor SLIP_IRQ_EN, and read those bits as 0.
 
 TILE_COUNT counts the output tiles whose last beat has been accepted. Its
 value reaches APB through a handshake and trails the core by up to 8 pclk

@@ -584,7 +584,10 @@ Weight command        pclk to clk   request toggle, synchronized on clk         
 Command done          clk to pclk   acknowledge toggle, synchronized on pclk      read word, held until the next read
 Tile counter          clk to pclk   toggle handshake, new snapshot after each     16-bit snapshot of the count
                                     acknowledge
-Framing error         clk to pclk   toggle, edge detected after the synchronizer  none
+Framing error         clk to pclk   acknowledged toggle, edge detected after      none
+                                    the synchronizer. The next toggle waits for
+                                    the last one's acknowledge, so events closer
+                                    than the round trip merge into one
 Core reset view       rst_n to      reset synchronizer on pclk                    none
                       pclk
 APB reset view        presetn to    reset synchronizer on clk                     none
@@ -1598,3 +1601,244 @@ repair and the RTL were left as they were. The synthesized netlist has
 utilization in the inherited outline. The final layout holds 11.5% SLVT
 cells, under the cap of 25%. The sign-off figures of the grade are given in
 the Basilisk-KPN release datasheet.
+
+18 Output-start slip status (ECO level)
+=======================================
+
+18.1 Level
+----------
+
+The five-column grade of section 16 gets a sticky status bit that tells the
+ISP when a tile's output started later than the constant output start. The
+change is made as a functional ECO on the released routed database of kpn_c5,
+so the released RTL, scripts and levels stay as they are and rebuild byte for
+byte. The ECO level is named as follows.
+
+==================================  ==============================================
+Item                                Name
+==================================  ==============================================
+Level                               kpn_c5_eco1
+Start database                      final database of kpn_c5, rebuilt from the
+                                    released RTL and scripts
+RTL, bench and model change         patches in eco/kpn_c5_eco1/, applied to a copy
+                                    in build/kpn_c5_eco1/
+Reference netlist                   the patched RTL synthesized by kpn_c5's
+                                    synthesis script
+Sign-off configuration              signoff/kpn_c5_eco1.toml, with the limits and
+                                    die goal of kpn_c5
+==================================  ==============================================
+
+Every target of sections 2 and 16.1 holds at this level. Its own targets are
+no moved start cell and at most twice the estimate of added cells in section
+18.6.
+
+18.2 Function
+-------------
+
+The register changes of the ECO level are given below. Every other register
+and field, HWCFG among them, is unchanged.
+
+==========  ====  ===========  ======  ==============================================
+Register    Bit   Field        Access  Function
+==========  ====  ===========  ======  ==============================================
+ID          31:0  ID           RO      reads 0x4B504E02
+CTRL        2     SLIP_IRQ_EN  RW      irq also follows STATUS.START_SLIP
+STATUS      2     START_SLIP   RW1C    a tile's first output beat was offered later
+                                       than the constant output start
+==========  ====  ===========  ======  ==============================================
+
+irq is high while (STATUS[2:0] & CTRL[2:0]) is not zero. START_SLIP is set
+and cleared like FRAME_ERR, and a set in the cycle of a write of 1 wins.
+
+18.3 Definition of a slip
+-------------------------
+
+Let t be the cycle in which a tile's last input beat is accepted (the
+handshake with tlast that completes its 648 beats) and f the first cycle in
+which m_axis_tvalid is high with that tile's first output beat. The output
+start of the tile is f - t. At five columns it is 1,576 cycles when the array
+is free and m_axis_tready stays high (section 16). A slip is a tile with
+f - t > 1,576. Because the schedule counts unstalled cycles, f - t is never
+below 1,576. It grows by one for each cycle in [t, f) in which the block
+stalls, and by each cycle that the tile's compute start waits for the array.
+Tiles dropped for a framing error have no last beat in this sense and are not
+counted.
+
+The array is busy at the tile's compute start when its last beat came less
+than 4,096 cycles after the previous tile's, or when stalls delayed the
+previous tile's phase C, wherever they fell. The block stalls in a cycle when
+ready_q is low and the output stage holds a beat (section 8.2). A drop of
+m_axis_tready therefore costs a cycle even if the stage is empty when it
+starts, as soon as a beat enters the stage while ready_q is still low. The
+tiles of a sustained stream are 4,096 cycles apart, so the previous tile's
+last beats leave within the first 40 cycles of the next tile's window, and a
+drop of tready in those cycles can slip it. A drop that no beat meets costs
+nothing.
+
+18.4 Detector
+-------------
+
+Between its last input beat and its first output beat, a tile holds an input
+buffer, and a buffer is released only at the end of its tile's phase C, after
+that tile's first beat (which comes about 40 cycles into phase C). So at most
+two tiles are in their windows at once, one for each input buffer, and a
+buffer's next tile can enter its window only after the buffer's previous tile
+has left it. The loader fills the buffers alternately, starting with buffer 0
+after a core reset, and the tiles leave the block in the order they were
+loaded.
+
+The detector has one slot for each input buffer and reads only register
+outputs, so that neither the stall nor a port reaches it. It sees a tile's
+last beat one cycle late, as the change of the loader's fill-buffer flag,
+which toggles at the edge that ends cycle t, and loads that buffer's slot
+counter with 2, the cycles since t. Every later cycle adds one, up to 1,577,
+where the counter stops. A head flag names the slot of the next tile to start
+output. A first-beat flag is set by a core reset and by the cycle after a
+tile's last output beat has left (the output stage's tile-done flop), and it
+is cleared when the next beat is offered. In cycle f the output stage's full
+flag and the first-beat flag are both high, and the head slot's counter holds
+min(f - t, 1,577). The tile has slipped exactly when f - t >= 1,577, that is
+when the counter is at its limit. The detector then sends one event, and the
+head flag moves to the other slot.
+
+This is exact for every pattern of arrivals and stalls, because each slot
+holds at most one tile in its window, the head follows the load order, and
+the counter counts cycles, stalled or not. The next tile's first beat comes
+at least 1,536 cycles after the previous tile's last pair, so the first-beat
+flag is always set again before it. An eleven-bit counter stopped at 1,577
+never wraps, however long the output waits. The detector's flops therefore
+take the ungated clk and sit behind no clock gate that the stall closes. A
+core reset clears the counters and the head flag and sets the first-beat
+flag, so a tile that rst_n cuts before its first beat sends nothing, and the
+first tile after the reset is judged against slot 0.
+
+Events for two tiles are at least 4,096 cycles apart, because the next tile's
+first beat follows the end of the previous tile's phase C by phases A and B.
+That is far longer than the crossing's round trip of about 3 pclk and 3 clk
+cycles, so no slip event merges with another.
+
+18.5 Crossing and resets
+------------------------
+
+The slip event crosses to pclk through a second instance of the acknowledged
+toggle crossing of FRAME_ERR (section 9.2), and STATUS.START_SLIP is set in the
+pclk cycle after the toggle has been synchronized, at most about 4 pclk cycles
+after the first beat is offered. irq follows one pclk cycle later. The APB
+side takes an event only while neither presetn nor its view of rst_n holds it
+in reset, so the toggle that a core reset clears is never taken as an event.
+This relies on the core side clearing its toggle within one pclk period of
+rst_n falling (5 clk cycles against 10 ns), so that the cleared toggle leaves
+the pclk synchronizer no earlier than the APB side's view of the reset.
+
+=================  ================================================================
+Reset              Effect on a slip
+=================  ================================================================
+rst_n alone        clears the detector and the crossing. Tiles in flight are
+                   dropped and never set the bit. STATUS.START_SLIP keeps its
+                   value. A slip whose first beat was offered at least 4 pclk
+                   cycles before rst_n falls has set the bit. One offered later
+                   may be lost, and none is seen after the reset.
+presetn alone      clears STATUS.START_SLIP, CTRL.SLIP_IRQ_EN and both sides of
+                   the crossing. The detector keeps running with the stream. A
+                   slip whose event is in the crossing, or is sent while the
+                   core side sees the APB reset, is lost. Later slips set the
+                   bit again.
+Both together      clear the detector, the crossing and the bit.
+=================  ================================================================
+
+18.6 Added cells
+----------------
+
+The change adds the registers and logic below. The estimate counts cells as
+the sign-off counts them, without fill and decap cells.
+
+===================================================  =========  =====
+Part                                                 Registers  Cells
+===================================================  =========  =====
+Two slot counters of 11 bits, load, increment, stop  22         90
+Fill-buffer copy, head and first-beat flags, event   3          15
+Crossing, core and APB sides                         7          20
+SLIP_IRQ_EN, START_SLIP, irq                         2          10
+prdata bits 0 to 2 (ID, CTRL and STATUS fields)      0          45
+Repair, hold and fanout buffers                      0          40
+Total                                                34         220
+===================================================  =========  =====
+
+The target for cells added is therefore at most 440. Start gates that only
+the old read-data and interrupt cones used are removed.
+
+18.7 ECO method
+---------------
+
+The released layout holds no spare cells, so the ECO uses every layer below
+M8. Its script works on a copy of kpn_c5's final database as follows.
+
+1. The patched RTL is synthesized with kpn_c5's synthesis script into the
+   reference netlist.
+2. The changed and new registers are those of the reference netlist that the
+   start database lacks, and those whose next-state logic the patch changes
+   (prdata bits 0 to 2 and irq in the APB register file). Their cones are
+   taken from the reference netlist and cut at register outputs and ports,
+   whose names match in both netlists.
+3. Each cut point is found in the start database by tracing from the named
+   register or port through the repair, hold and fanout buffers that the
+   start database holds, since gate and net names differ.
+4. The old cones of changed registers are detached. Start gates whose fanout
+   in the start database is then empty are removed, repeatedly.
+5. Fill and decap cells are taken out only in windows near the cut points,
+   the new cells are placed there with every start cell fixed, and the
+   windows are refilled.
+6. Each new flop is a scan flop in a chain of its own clock, clk flops in
+   chains 0 to 6 and pclk flops in chain 7, a synchronizer's second stage
+   right after its first and no chain ending on a first stage. In the
+   reference netlist, synthesized before the clock tree, each new flop is on
+   a clock port's net or behind a clock gate. In the start database it takes
+   a leaf net of the same clock's tree that reaches the port through clock
+   buffers alone for an ungated counterpart (ungated clk for the detector),
+   the leaf nearest its place. The script fails on any other leaf, and where
+   the leaf's driver would carry more than 32 sinks.
+7. The changed nets are routed incrementally, with the windows still open.
+   Timing is repaired on the sign-off's extraction, and the buffers that the
+   repair adds are placed in the windows with every start cell fixed. The
+   nets are routed again, the windows are refilled, and the final timing and
+   every hand-off view follow.
+
+The chain lengths and inversion parities of the level are regenerated and
+given in the Basilisk-KPN integration notes.
+
+18.8 Frozen items
+-----------------
+
+The sign-off compares the final layout of the level with the start database
+as listed below.
+
+========================  ==========================================================
+Item                      What is kept, and what the except entries cover
+========================  ==========================================================
+Ports, pins, pin order    every port, pin shape and pin order on each edge
+Outline                   die and core
+Placement                 no start cell moved. The start logic cells that the ECO
+                          removes are listed one by one, each with its reason,
+                          and the fill and decap cells taken out of the windows
+                          under one entry for those physical-only cells
+Clock tree                its cells, places and sinks. Each new flop is listed as
+                          a new sink of clk or pclk
+Layers M8, M9, V7, V8     the power straps and their vias
+========================  ==========================================================
+
+18.9 Timing of the new paths
+----------------------------
+
+The new clk paths start at register outputs and are short. The longest runs
+from a slot counter through its eleven-bit compare and the head select into
+the crossing's pending and toggle flops, about eight cells, and the
+counters' increments are eleven-bit ripples of about 250 ps at SS. The
+kit's clock-to-output and setup times at SS, about 60 and 30 ps, and the
+wires of a few micrometres leave these paths more than 500 ps of the 1.0 ns
+period with uncertainty and OCV. The detector reads neither the stall nor a
+port. The pclk paths meet their 10 ns period with large margin. Hold at FF
+binds on the fill-buffer copy, which takes a loader flop's output straight,
+and on the scan hops into and out of each new flop. The repair after routing
+reads the sign-off's extraction and repairs them with the hold margin of the
+released flow. The figures of the final layout are given in the
+Basilisk-KPN release datasheet.
