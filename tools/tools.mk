@@ -105,3 +105,16 @@ reset-x:
 	grep -x "RESET-X PASS" $(RESET_X_DIR)/sim.log
 
 .PHONY: reset-x
+
+# ------------------------------------------------------------------------------
+# ECO stages
+# ------------------------------------------------------------------------------
+# laypnr runs each stage script of the ECO's folder on the base level's final
+# database, with the plan that eco_plan.py wrote.
+define run_eco
+	env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) SETTINGS_FILE=$(abspath $(SETTINGS)) BUILD_DIR=$(abspath $(BUILD)) \
+	    SDC_FILE=$(abspath $(SDC_FUNC)) SDC_SHIFT_FILE=$(abspath $(SDC_SHIFT)) HOOK_DIR=$(HOOK_DIR) THREADS=$(THREADS) \
+	    ECO_DIR=$(abspath $(ECO_DIR)) ECO_PLAN=$(abspath $(BUILD)/eco_plan.tcl) ECO_START_DB=$(abspath $(ECO_START_DB)) \
+	    ECO_START_CELLS=$(abspath $(BUILD)/eco_start_cells.txt) \
+	    $(LAYPNR) -exit -threads $(THREADS) $(ECO_DIR)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1
+endef
