@@ -234,3 +234,67 @@ tile, 4,299 cycles, a share of 0.9526), the output rate (263.2 Mpix/s), the
 latency of 21 cycles (19.95 ns), the minimum reset lengths in cycles and the
 outline arithmetic.
 
+
+6 Review of the output-start slip ECO
+=====================================
+
+The ECO level kpn_c5_eco1, section 18 of the specification, was reviewed
+twice. The plan of the change was reviewed first, and its findings E1 to E6
+were fixed in the plan. Section 18 was then reviewed from the requirements and
+the specification alone, before the RTL patch was written, by working slips,
+tiles in flight, stalls, resets, scan and the ECO's method through it cycle by
+cycle. Its findings S1 to S6 were fixed in section 18 as stated. Both sets are
+listed below with the test or run that covers each.
+
+====  ==============================================  ========  ==================================================  ===================================================
+ID    Failing case                                    Severity  Fix                                                 Covered by
+====  ==============================================  ========  ==================================================  ===================================================
+E1    A new flop clocked from the nearest leaf of     high      Each new flop takes a leaf of the tree that         The ECO plan's clock check (fails on a gated
+      the clock tree is almost surely behind a gate             reaches its counterpart's clock port through        leaf); bench runs slip and backpressure on the
+      that the stall closes. An 8-cycle tready drop             buffers alone. The plan fails on any other leaf     RTL and on the final netlist (gatesim); sign-off
+      before a first beat then leaves START_SLIP                                                                    equiv with gates proved as enables; planted fault
+      clear                                                                                                         detector_on_stalled_gate
+E2    A new pclk flop put on a clk chain by region    medium    clk flops join chains 0 to 6 and pclk flops chain   Floorplan and scan check (one clock a chain);
+      fails shift hold unseen, and each QN-only                 7, each synchronizer's second stage right after     scan shift through every chain with the
+      scan flop flips its chain's inversion                     its first. Chain lengths and parities are           regenerated lengths; sign-off shift hold at FF
+                                                                regenerated for the level
+E3    An event for every stall cycle sets the bit     medium    One slip flag (a stopped counter) for each tile     Bench runs core_reset, apb_reset and both_resets
+      for a tile that rst_n cuts, and the framing               and one event per late tile. The crossing table     with a slip pending; slip run with two late tiles
+      crossing was described as a bare toggle                   of section 9.2 describes the acknowledge            and an interrupt each time
+E4    The start database has no free sites, since     high      Fill and decap cells are taken out in windows       Sign-off frozen (cells moved 0) and placement
+      fill covers every gap                                     around the new cells' places and refilled after     checks of the level
+                                                                the repair
+E5    Reference cones cannot be joined to the start   medium    Cones are cut at register outputs and ports, tap    Sign-off equiv of the final netlist with the
+      database by gate or net names                             points traced from those, and start gates removed   reference netlist; the project's proof of the
+                                                                by their fanout in the start database               final netlist against the patched RTL
+E6    The ECO's layout needs kpn_c5's routed          medium    CI runs the patch, the function checks on the       Measured CI time on a clean clone (README)
+      database, which CI does not build                         patched RTL and the proof of the reference
+                                                                netlist. The layout runs in make signoff
+S1    The slip causes were misstated. A tready drop   medium    Section 18.3 defines a slip by stalled cycles in    Bench slip run (early tile, tready drops of 1, 2
+      while the stage is empty still stalls when a              [t, f) and array waits, wherever the stall fell,    and 8 cycles, a drop that delays nothing), every
+      beat enters, and a stall in the previous                  and the detector counts cycles, not causes          run checking each tile's start against the bit
+      tile's phase C delays the next tile's start
+S2    The detector judged the first beat at its       high      The first beat is judged in cycle f from the        New paths in the final timing of the level; the
+      push, which put the stall and the output                  output stage's full flag, a first-beat flag and     RTL reads no stall (review of the patch)
+      valid into its cones and loaded the stall                 the head counter stopped at 1,577, all register
+      net                                                       outputs
+S3    A core reset cleared the first-beat flag, so    medium    The core reset sets the first-beat flag and         Bench reset runs with tiles after each reset,
+      the first tile after it was never judged and              clears the head                                     checked against the bit
+      every later tile read a stopped counter
+S4    Matching the clock net by name puts the new     medium    Each new flop takes a leaf net of its clock's       The ECO plan's leaf check (at most 32 sinks);
+      flops on the clock port's net, ahead of the               tree nearest its place, through buffers alone,      sign-off clocks and shift hold of the level
+      whole insertion delay                                     and at most 32 sinks a leaf
+S5    Fill before repair leaves no site for the       medium    Route, extract and repair with the windows open,    The ECO stages (eco_2_repair before eco_3_final);
+      repair's buffers                                          then refill                                         sign-off placement and routing
+S6    A toggle that a core reset clears could look    low       Section 18.5 states that the APB side takes an      Bench core_reset run with a slip acknowledged
+      like an event on the APB side                             event only out of both resets, and why the          before the reset
+                                                                cleared toggle comes no earlier than the reset
+====  ==============================================  ========  ==================================================  ===================================================
+
+The review of section 18 found no fault in the counter arithmetic, the two
+tiles in flight, framing errors, the spacing of events against the
+crossing's round trip, the register access and interrupt, the register and
+cell totals, and the scan rules and frozen items. Finding S6 was worked
+through at the nominal clocks, where the cleared toggle and the reset view
+reach the APB side at the same pclk edge and the reset wins, so the fix is a
+statement and not a change of the crossing.
