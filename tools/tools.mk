@@ -66,6 +66,7 @@ define run_equiv
 	    -o $(2)/in/ref.v $(abspath $(RTL_FILES)) > $(2)/ref.log 2>&1
 	sed -e 's/^\( *\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' \
 	    -e 's/^\( *\)scan_in,$$/\1scan_in);/' -e '/^ *scan_out);$$/d' \
+	    -e 's/^\( *\)scan_in, scan_out);$$/\1scan_in);/' \
 	    $(1) > $(2)/in/netlist.v
 	grep -q "^module kpn_top" $(2)/in/netlist.v
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e "s|@HINTS@|$(EQUIV_HINTS)|" -e "s|@THREADS@|$(THREADS)|" \
@@ -78,6 +79,10 @@ endef
 equiv: $(BUILD)/8_detail_place.def $(SYNTH_DIR)/kpn_top.v $(EQUIV_JOB)
 	$(call run_equiv,$(BUILD)/8_detail_place.v,$(realpath $(BUILD))/equiv)
 
+# The synthesized netlist, which is the ECO level's reference netlist
+equiv-synth: $(SYNTH_DIR)/kpn_top.v $(EQUIV_JOB)
+	$(call run_equiv,$(SYNTH_DIR)/kpn_top.v,$(realpath $(BUILD))/equiv_synth)
+
 # The hand-off netlist, after the clock tree, repair, routing and the hold ECO
 equiv-final: $(BUILD)/12_final.def $(SYNTH_DIR)/kpn_top.v $(EQUIV_JOB)
 	$(call run_equiv,$(BUILD)/12_final.v,$(realpath $(BUILD))/equiv_final)
@@ -88,7 +93,7 @@ EQUIV_LIB_FILES = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211
     OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 
-.PHONY: equiv equiv-final
+.PHONY: equiv equiv-final equiv-synth
 
 # ------------------------------------------------------------------------------
 # Four-state reset simulation
