@@ -14,15 +14,18 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 # the five-column grade at a 0.95 ns core clock. The same stage scripts build
 # all three, each from its own settings. A level's defines and its core clock
 # period come from its design description, which every step that reads the
-# functional constraints finds through KPN_DESIGN.
-LEVELS               ?= kpn kpn_c5 kpn_c5_1g05
+# functional constraints finds through KPN_DESIGN. kpn_c5_eco1 is a functional
+# ECO on the final database of kpn_c5, built by the scripts in its eco folder.
+LEVELS               ?= kpn kpn_c5 kpn_c5_1g05 kpn_c5_eco1
 LEVEL                ?= kpn
 DESIGN_kpn           := design.json
 DESIGN_kpn_c5        := designs/kpn_c5.json
 DESIGN_kpn_c5_1g05   := designs/kpn_c5_1g05.json
+DESIGN_kpn_c5_eco1   := designs/kpn_c5_eco1.json
 SETTINGS_kpn         := flow/settings.tcl
 SETTINGS_kpn_c5      := flow/settings_kpn_c5.tcl
 SETTINGS_kpn_c5_1g05 := flow/settings_kpn_c5_1g05.tcl
+SETTINGS_kpn_c5_eco1 := flow/settings_kpn_c5_eco1.tcl
 DESIGN               := $(DESIGN_$(LEVEL))
 SETTINGS             := $(SETTINGS_$(LEVEL))
 ifeq ($(DESIGN),)
@@ -37,6 +40,16 @@ SYNTH_DIR := $(BUILD)/synth
 VIEWS_DIR := $(BUILD)/views
 
 RTL_FILES := rtl/kpn_pkg.sv $(filter-out rtl/kpn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# The ECO level's RTL and bench are the released ones with its patches
+# applied, in a copy that its design description names.
+ECO_LEVEL := kpn_c5_eco1
+ECO_BASE  := kpn_c5
+ECO_DIR   := eco/$(ECO_LEVEL)
+ECO_SRC   := build/$(ECO_LEVEL)/src
+ifeq ($(LEVEL),$(ECO_LEVEL))
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+endif
 SDC_FUNC  := constraints/kpn_func.sdc
 SDC_SHIFT := constraints/kpn_shift.sdc
 
@@ -51,6 +64,35 @@ all: final
 
 include tools/tools.mk
 include tools/scan.mk
+
+# ------------------------------------------------------------------------------
+# ECO sources
+# ------------------------------------------------------------------------------
+# The released RTL and bench are copied and the ECO's patches applied to the
+# copy. A patch that needs an offset, fuzz or a rejected hunk stops the build.
+ECO_PATCHES  := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_ORIGINAL := $(sort $(wildcard rtl/*.sv)) tb/kpn_tb.sv
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+build/$(ECO_LEVEL)/stamps/patch: FORCE
+	$(call stamp,$(ECO_ORIGINAL) $(ECO_PATCHES))
+
+$(ECO_SRC)/applied: build/$(ECO_LEVEL)/stamps/patch
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp $(sort $(wildcard rtl/*.sv)) $(ECO_SRC)/rtl/
+	cp tb/kpn_tb.sv $(ECO_SRC)/tb/
+	for patch in $(ECO_PATCHES); do \
+	    log=$(ECO_SRC)/$$(basename $$patch).log; \
+	    patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch > $$log 2>&1 \
+	        && ! grep -qiE "offset|fuzz|failed|reject" $$log \
+	        || { cat $$log; echo "ECO patch $$patch does not apply cleanly"; exit 1; }; \
+	done
+	touch $@
+
+$(ECO_SRC)/%: $(ECO_SRC)/applied ;
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -113,7 +155,61 @@ $(BUILD)/$(1).def: $(BUILD)/stamps/$(1)
 	$$(call run_layout,$(1))
 	@echo "$(1) $$$$(( $$$$(date +%s) - $$$$(cat $(BUILD)/logs/$(1).start) )) s" >> $(BUILD)/logs/times.txt
 endef
+ifneq ($(LEVEL),$(ECO_LEVEL))
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+else
+
+# ------------------------------------------------------------------------------
+# ECO stages
+# ------------------------------------------------------------------------------
+# The ECO starts from the final database of its base level, which that level's
+# own rules rebuild, and never writes into the base level's folder.
+ECO_START     := build/$(ECO_BASE)/12_final.def
+ECO_START_DB  := build/$(ECO_BASE)/12_final.odb
+ECO_STAGES    := eco_1_edit eco_2_repair eco_3_final
+ECO_LEFS      := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(ECO_START): FORCE
+	$(MAKE) LEVEL=$(ECO_BASE) THREADS=$(THREADS) $@
+
+build/$(ECO_BASE)/synth/kpn_top.v build/$(ECO_BASE)/reports/scan_chains.txt: $(ECO_START)
+
+$(BUILD)/stamps/eco_plan: $(ECO_START) $(SYNTH_DIR)/kpn_top.v FORCE
+	$(call stamp,$(ECO_START) $(SYNTH_DIR)/kpn_top.v build/$(ECO_BASE)/synth/kpn_top.v \
+	    build/$(ECO_BASE)/reports/scan_chains.txt $(ECO_DIR)/eco_plan.py $(ECO_DIR)/changed_registers.txt)
+
+$(BUILD)/eco_plan.tcl: $(BUILD)/stamps/eco_plan
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	python3 $(ECO_DIR)/eco_plan.py --reference $(SYNTH_DIR)/kpn_top.v \
+	    --released build/$(ECO_BASE)/synth/kpn_top.v --start $(ECO_START) \
+	    --start-chains build/$(ECO_BASE)/reports/scan_chains.txt --changed $(ECO_DIR)/changed_registers.txt --lefs $(ECO_LEFS) \
+	    --plan $@.new --chains $(BUILD)/reports/scan_chains.txt --summary $(BUILD)/reports/eco_plan.json \
+	    > $(BUILD)/logs/eco_plan.log 2>&1 || { cat $(BUILD)/logs/eco_plan.log; exit 1; }
+	mv $@.new $@
+	grep -E "^(new|changed|cone|start|fill|ECO)" $(BUILD)/logs/eco_plan.log
+
+previous_eco_1_edit   := $(BUILD)/eco_plan.tcl
+previous_eco_2_repair := $(BUILD)/eco_1_edit.def
+previous_eco_3_final  := $(BUILD)/eco_2_repair.def
+output_eco_1_edit     := $(BUILD)/eco_1_edit.def
+output_eco_2_repair   := $(BUILD)/eco_2_repair.def
+output_eco_3_final    := $(BUILD)/12_final.def
+
+define eco_stage
+$(BUILD)/stamps/$(1): $(previous_$(1)) FORCE
+	$$(call stamp,$(previous_$(1)) $(ECO_DIR)/$(1).tcl $(ECO_DIR)/eco_common.tcl $(FLOW_COMMON))
+
+$(output_$(1)): $(BUILD)/stamps/$(1)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@date +%s > $(BUILD)/logs/$(1).start
+	$$(call run_eco,$(1))
+	@echo "$(1) $$$$(( $$$$(date +%s) - $$$$(cat $(BUILD)/logs/$(1).start) )) s" >> $(BUILD)/logs/times.txt
+endef
+$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage))))
+
+endif
 
 floorplan: $(BUILD)/5_scan_swap.def
 place:     $(BUILD)/8_detail_place.def
@@ -321,6 +417,7 @@ ci:
 $(CI_LEVELS): ci-%:
 	$(MAKE) ci-level LEVEL=$*
 
+ifneq ($(LEVEL),$(ECO_LEVEL))
 ci-level:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out build/signoff/ci_function_$(LEVEL)
@@ -330,6 +427,18 @@ ci-level:
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/8_detail_place.def -j $(THREADS) \
 	    --out build/signoff/ci_early_$(LEVEL)
 	$(MAKE) equiv
+else
+# The ECO level has no placement of its own. CI applies its patches, runs the
+# function checks on the patched RTL and proves the reference netlist equal
+# to it.
+ci-level:
+	$(MAKE) eco-src
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out build/signoff/ci_function_$(LEVEL)
+	$(MAKE) reset-x
+	$(MAKE) synth
+	$(MAKE) equiv-synth
+endif
 
 # Every level is rebuilt and signed off in turn. Every check runs, and the
 # target fails at the end if any of them failed.

@@ -1795,8 +1795,9 @@ M8. Its script works on a copy of kpn_c5's final database as follows.
    a clock port's net or behind a clock gate. In the start database it takes
    a leaf net of the same clock's tree that reaches the port through clock
    buffers alone for an ungated counterpart (ungated clk for the detector),
-   the leaf nearest its place. The script fails on any other leaf, and where
-   the leaf's driver would carry more than 32 sinks.
+   the leaf nearest its place with room. A leaf takes at most four new sinks
+   and 32 in all, so that no leaf buffer slows much, and the script fails on
+   any other leaf.
 7. The changed nets are routed incrementally, with the windows still open.
    Timing is repaired on the sign-off's extraction, and the buffers that the
    repair adds are placed in the windows with every start cell fixed. The
@@ -1818,9 +1819,10 @@ Item                      What is kept, and what the except entries cover
 Ports, pins, pin order    every port, pin shape and pin order on each edge
 Outline                   die and core
 Placement                 no start cell moved. The start logic cells that the ECO
-                          removes are listed one by one, each with its reason,
-                          and the fill and decap cells taken out of the windows
-                          under one entry for those physical-only cells
+                          removes are listed one by one, each with its reason.
+                          The check counts no fill or decap cell, so the ones
+                          taken out of the windows need no entry, and the ECO
+                          plan's report lists them
 Clock tree                its cells, places and sinks. Each new flop is listed as
                           a new sink of clk or pclk
 Layers M8, M9, V7, V8     the power straps and their vias

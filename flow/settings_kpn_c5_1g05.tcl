@@ -4,5 +4,6 @@
 # ==============================================================================
 # The grade takes the five-column grade's frozen outline, macros, pins,
 # layers, scan chains and clock tree, so that either grade fits the same place
-# in the ISP. Only the values set below differ from it.
+# in the ISP. It sets no value of its own, and the shorter period comes from the
+# level's design description.
 source $::env(FLOW_DIR)/settings_kpn_c5.tcl
