@@ -408,11 +408,22 @@ unit:
 # through placement with its equivalence proof, the early sign-off on the
 # placed DEF and the project's own checks that need no routed layout.
 # The levels run side by side with CI_THREADS each.
-CI_THREADS ?= 5
+CI_THREADS ?= 4
 
 ci:
 	$(MAKE) --output-sync=recurse -j $(words $(LEVELS)) $(CI_LEVELS) THREADS=$(CI_THREADS)
+	$(MAKE) ci-eco-layout
 	$(MAKE) unit
+
+# The ECO's layout follows, since it needs kpn_c5's routed database: kpn_c5
+# from its placement to its final stage, the ECO stages, the early sign-off of
+# the ECO's final DEF and the proof of its netlist.
+.PHONY: ci-eco-layout
+ci-eco-layout:
+	$(MAKE) LEVEL=$(ECO_LEVEL) final
+	signoff run signoff/$(ECO_LEVEL).toml --early build/$(ECO_LEVEL)/12_final.def -j $(THREADS) \
+	    --out build/signoff/ci_early_$(ECO_LEVEL)
+	$(MAKE) LEVEL=$(ECO_LEVEL) equiv-final
 
 $(CI_LEVELS): ci-%:
 	$(MAKE) ci-level LEVEL=$*

@@ -45,6 +45,13 @@ foreach name $start_cells {
 
 run_hook eco_repair
 
+# scan_en is held by case analysis in func mode, which hides the slew of its
+# buffer tree. It is released for one round of slew and capacitance repair,
+# since the new flops load its branches.
+unset_case_analysis [get_ports scan_en]
+run_hook limit_eco
+set_case_analysis 0 [get_ports scan_en]
+
 read_sdc -mode shift $::env(SDC_SHIFT_FILE)
 set_mode shift
 puts "ECO shift hold before"

@@ -2,13 +2,9 @@
 # ==============================================================================
 # eco_plan.py : netlist changes of the ECO on the start layout
 # ==============================================================================
-"""Compares the reference netlist with the released netlist, takes the cones of
-the new and changed registers, maps their cut points onto the start layout and
-writes the edits as a Tcl plan for the ECO stage."""
 
 import argparse
 import collections
-import hashlib
 import json
 import math
 import re
@@ -305,7 +301,7 @@ def main():
     parser.add_argument("--window", type=float, default=5.0, help="half width of a fill window, um")
     parser.add_argument("--window-rows", type=int, default=4, help="rows above and below a target")
     parser.add_argument("--leaf-sinks", type=int, default=32, help="most sinks on a clock leaf")
-    parser.add_argument("--leaf-new", type=int, default=4, help="most new sinks on one clock leaf")
+    parser.add_argument("--leaf-new", type=int, default=4, help="most new loads on one clock leaf or scan-enable branch")
     args = parser.parse_args()
 
     DIRECTIONS, sizes = read_lef_pins(args.lefs)
@@ -739,10 +735,18 @@ def main():
         lines.append(f"eco_connect {tcl(def_name(name))} D {tcl(start_or_new(net))}")
     lines.append("")
     lines.append("# Scan")
+    # Each new flop takes the scan enable of a start flop nearby, at most four
+    # new loads on one branch of the enable's buffer tree
+    enable_taken = collections.Counter()
+    enable_sites = [(layout.center(f, sizes), layout.inst_nets[f]["SE"]) for f in start_flops
+                    if layout.inst_nets[f].get("SE")]
     for after, follower, follower_net, order in chain_inserts:
-        scan_enable = layout.inst_nets[after]["SE"]
         previous = follower_net
         for flop in order:
+            x, y = position[flop]
+            choices = sorted(enable_sites, key=lambda site: abs(site[0][0] - x) + abs(site[0][1] - y))
+            scan_enable = next(net for _, net in choices if enable_taken[net] < args.leaf_new)
+            enable_taken[scan_enable] += 1
             lines.append(f"eco_connect {tcl(def_name(flop))} SE {tcl(scan_enable)}")
             lines.append(f"eco_connect {tcl(def_name(flop))} SI {tcl(previous)}")
             previous = start_or_new(reference.insts[flop][1]["QN"])
