@@ -209,6 +209,14 @@ $(output_$(1)): $(BUILD)/stamps/$(1)
 endef
 $(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage))))
 
+# Layout picture for the run records, with the ECO's new cells ringed
+.PHONY: eco-picture
+eco-picture: $(BUILD)/12_final.def
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/12_final.def PICTURE=$(BUILD)/reports/layout.png \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit $(ECO_DIR)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	python3 $(ECO_DIR)/mark_cells.py --start $(ECO_START) --final $(BUILD)/12_final.def \
+	    --picture $(BUILD)/reports/layout.png --output runs/$(LEVEL)_layout.png
+
 endif
 
 floorplan: $(BUILD)/5_scan_swap.def
@@ -451,17 +459,33 @@ ci-level:
 	$(MAKE) equiv-synth
 endif
 
-# Every level is rebuilt and signed off in turn. Every check runs, and the
-# target fails at the end if any of them failed.
+# Every level is rebuilt and signed off. Every check runs, and the target
+# fails at the end if any of them failed. SIGNOFF_JOBS levels run side by
+# side, each with THREADS; the ECO level waits for its base level, whose
+# database it starts from.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 1
+SIGNOFF_LEVELS := $(addprefix signoff-of-,$(LEVELS))
 
 signoff:
+	rm -rf build/signoff/status
+	$(MAKE) -k --output-sync=recurse -j $(SIGNOFF_JOBS) $(SIGNOFF_LEVELS) || true
 	status=0; \
 	for level in $(LEVELS); do \
-	    $(MAKE) signoff-level LEVEL=$$level || status=1; \
+	    result=$$(cat build/signoff/status/$$level 2>/dev/null || echo "not run"); \
+	    echo "LEVEL $$level: $$result"; \
+	    [ "$$result" = passed ] || status=1; \
 	done; \
 	$(MAKE) unit || status=1; \
 	exit $$status
+
+.PHONY: $(SIGNOFF_LEVELS)
+$(SIGNOFF_LEVELS): signoff-of-%:
+	@mkdir -p build/signoff/status
+	if $(MAKE) signoff-level LEVEL=$*; then echo passed; else echo FAILED; fi > build/signoff/status/$*.new
+	mv build/signoff/status/$*.new build/signoff/status/$*
+
+signoff-of-$(ECO_LEVEL): $(filter signoff-of-$(ECO_BASE),$(SIGNOFF_LEVELS))
 
 signoff-level: final views
 	status=0; \

@@ -1844,3 +1844,42 @@ and on the scan hops into and out of each new flop. The repair after routing
 reads the sign-off's extraction and repairs them with the hold margin of the
 released flow. The figures of the final layout are given in the
 Basilisk-KPN release datasheet.
+
+18.10 Verification
+------------------
+
+At the ECO level the testbench takes the bench patch of eco/kpn_c5_eco1 and
+has twelve runs, the eleven of section 14.2 and the run slip. In every run it
+measures each tile's output start f - t and keeps a model of
+STATUS.START_SLIP, which it checks on every STATUS read and, while
+CTRL.SLIP_IRQ_EN is the only enable, on irq at every pclk edge. The model
+sets the bit 5 pclk cycles after a late first beat is offered and follows
+section 18.5 at each reset. Where that section allows either outcome, the
+next read decides it and every later read must agree. The paced run must
+never see the bit set. The runs are listed below where they differ from
+section 14.2.
+
+=============  =================================================================
+Run            Covers at the ECO level
+=============  =================================================================
+slip           a tile 3,000 cycles after the previous one (start 2,672), tready
+               drops of 1, 2 and 8 cycles on a waiting beat (starts 1,577,
+               1,578 and 1,584), drops that delay no first beat, a tile
+               dropped for a framing error, two late tiles in a row cleared by
+               a write of 1 between them with irq seen each time, and a write
+               of 1 swept over the pclk edge of a new event
+core_reset     rst_n at its minimum with the bit set, which keeps it, then
+               rst_n 3 clk cycles after a late first beat, then a slip after
+               the reset
+apb_reset      presetn clears a set bit, and presetn 3 clk cycles after a late
+               first beat loses that slip, then a slip after the reset
+both_resets    both resets at rst_n's minimum 3 clk cycles after a late first
+               beat, the bit reading 0 after release, then a slip
+=============  =================================================================
+
+A write of 1 that completes at the pclk edge where the bit is set leaves it
+set, and one that completes an edge later clears it like any write of 1. The
+slip run checks both. Each reset run reads a register in the first pclk cycle
+after each reset ends. The ECO level's bench was seen to fail on three broken
+copies of the patched RTL (the detector's limit one cycle late, a write of 1
+winning over a set, no event sent).
