@@ -789,3 +789,90 @@ it in the macros and 1.5 mW of leakage, and a static IR drop of 0.70%
 7. Against kpn_c5 at 1.0 GHz the total grows by 1.2 mW (3.6%) and the macros'
 share by 0.8 mW. The powers set for IR analysis (section 7) are the same for
 every grade.
+
+
+11 Output-start slip ECO
+========================
+
+The level kpn_c5_eco1 is kpn_c5 with the output-start slip status of the
+Basilisk-KPN block specification, section 18, added by a functional ECO on
+kpn_c5's routed database. Its views are built by ``make signoff`` under
+``build/kpn_c5_eco1/views`` with the same file names, and its top module is
+also named kpn_top. The ports, pins, outline, macro row, power straps and
+clock tree are those of kpn_c5, so it takes kpn_c5's place in the ISP
+unchanged. Everything in section 9 holds for it except what is given below.
+The figures come from its record run, run record "19 Record run of
+kpn_c5_eco1".
+
+11.1 Registers
+--------------
+
+The register changes are given below. Software that does not use them sees
+kpn_c5 except for the ID value.
+
+==========  ====  ===========  ======  ===============================================
+Register    Bit   Field        Access  Function
+==========  ====  ===========  ======  ===============================================
+ID          31:0  ID           RO      reads 0x4B504E02 (0x4B504E01 at kpn_c5)
+CTRL        2     SLIP_IRQ_EN  RW      irq also follows STATUS.START_SLIP
+STATUS      2     START_SLIP   RW1C    a tile's first output beat came more than
+                                       1,576 clk cycles after its last input beat
+==========  ====  ===========  ======  ===============================================
+
+11.2 What the ISP must change
+-----------------------------
+
+The start-up sequence of section 5.1 must accept ID 0x4B504E02 for this
+level. To be told of a broken stream contract (section 4), software sets
+CTRL.SLIP_IRQ_EN, and on the interrupt reads STATUS, clears START_SLIP by
+writing 1 to bit 2, and reports the slip to the tone mapper's owner, since
+the tone mapper has no elastic buffer. The block itself needs no action: the
+bit only reports. The bit is set about 4 pclk cycles after the late first
+beat, presetn clears it, and rst_n leaves it as it is.
+
+11.3 Scan
+---------
+
+The ECO put its 29 new clk flops into chain 4 and its 5 new pclk flops into
+chain 7, in the middle of each chain, each synchronizer's second stage right
+after its first. Each added scan flop has only an inverted output, so both
+chains changed parity. The chains of the level are given below.
+
+=====  =====  ======  ==================
+Chain  Clock  Flops   scan_out against
+                      scan_in
+=====  =====  ======  ==================
+0      clk    1,391   inverted
+1      clk    1,392   not inverted
+2      clk    1,392   not inverted
+3      clk    1,392   not inverted
+4      clk    1,426   not inverted
+5      clk    1,392   not inverted
+6      clk    1,392   not inverted
+7      pclk   291     inverted
+=====  =====  ======  ==================
+
+11.4 Timing, clocks and power
+-----------------------------
+
+The level's sign-off figures are given below beside kpn_c5's. Setup and the
+port budgets are unchanged, since the new paths are short. The worst hold
+path at FF is a scan hop between two new detector flops.
+
+===================================  ================  ================
+Figure                               kpn_c5            kpn_c5_eco1
+===================================  ================  ================
+Setup, func, SS                      +17.0 ps          +17.0 ps
+Hold, func and shift, FF             +19.9 ps          +18.7 ps
+Hold, func, SS                       +47.7 ps          +47.7 ps
+clk insertion, SS                    233 to 261 ps     233 to 261 ps
+clk skew, SS and FF                  28 ps, 19 ps      28 ps, 19 ps
+Port skew                            13.1 ps           13.1 ps
+Power on the workload (estimate)     32.1 mW           32.1 mW
+Static IR drop (estimate)            0.66%, 4.16 mV    0.66%, 4.16 mV
+===================================  ================  ================
+
+The ECO added 276 cells, 269 from the reference netlist and 7 hold buffers,
+removed 22 gates of the old read-data and interrupt logic, and moved no start
+cell. The standalone SDCs of section 3.2 are made for this level as for the
+others and read back in the same way.

@@ -54,3 +54,21 @@ kpn_c5_1g05,synth_cells,61844
 kpn_c5_1g05,timed_endpoints,52019
 kpn_c5_1g05,whole_tile_4k30_frame_share,0.952566
 kpn_c5_1g05,wire_length_um,410976
+kpn_c5_eco1,bench_array_columns,5
+kpn_c5_eco1,bench_latency_spread,0
+kpn_c5_eco1,bench_tile_cycles,4096
+kpn_c5_eco1,bench_tile_latency,1576
+kpn_c5_eco1,cell_area_um2,10732.6
+kpn_c5_eco1,core_area_um2,32679
+kpn_c5_eco1,cycles_per_pixel_times_columns,20
+kpn_c5_eco1,die_area_um2,34303.8
+kpn_c5_eco1,excepted_endpoints,21152
+kpn_c5_eco1,exceptions,18
+kpn_c5_eco1,hold_slack_ns,0.018719
+kpn_c5_eco1,max_delays_ns,11
+kpn_c5_eco1,period_ns,1
+kpn_c5_eco1,power_mw,32.1291
+kpn_c5_eco1,setup_slack_ns,0.016993
+kpn_c5_eco1,synth_cells,59834
+kpn_c5_eco1,timed_endpoints,52189
+kpn_c5_eco1,wire_length_um,408625

@@ -173,13 +173,17 @@ max    = 440
 # ------------------------------------------------------------------------------
 # Faults that the project's own checks must catch
 # ------------------------------------------------------------------------------
+# The level's RTL is a patched copy of rtl/, so a fault planted in rtl/ is
+# copied and patched again before its check.
 [[fault]]
 patch   = "tests/faults/output_full_no_reset.patch"
+build   = "make LEVEL=kpn_c5_eco1 eco-src"
 command = "make reset-x LEVEL=kpn_c5_eco1"
 says    = "RESET-X FAIL"
 
 [[fault]]
 patch = "tests/faults/pairs_one_cycle_apart.patch"
+build = "make LEVEL=kpn_c5_eco1 eco-src"
 fails = "bench:run/test=backpressure,seed=1"
 
 [[fault]]
