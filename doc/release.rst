@@ -7,10 +7,10 @@ delivered as a flat ASAP7 hard block with five SRAM macros, in three grades.
 The four-column block, kpn, delivers 4K24, and the five-column grade, kpn_c5,
 delivers 4K30 at the same 1.0 GHz clock. The speed grade, kpn_c5_1g05, is the
 five-column block at 1.053 GHz (0.95 ns) in kpn_c5's outline, which takes a
-4K30 frame sent as whole tiles. Release 1.2 is commit 4e6e4e6, judged by the
-release run of run record "17 Release 1.2", which ended with SIGNOFF PASS at
-the three levels and every check of the project's own passing on the same
-builds.
+4K30 frame sent as whole tiles. The ECO level kpn_c5_eco1 is kpn_c5 with a
+sticky status bit that reports a late output start, added by a functional ECO
+on kpn_c5's routed database. Release 1.3 is commit 1b3ecda, judged by the
+release run of run record "20 Release 1.3".
 
 1 Releases
 ==========
@@ -32,6 +32,10 @@ Release  Commit   Run record             Change
                                          whose final DEFs are unchanged; the clk period
                                          of each level taken from its design description;
                                          final timing on the sign-off's extraction
+1.3      1b3ecda  20 Release 1.3         the ECO level kpn_c5_eco1 (STATUS.START_SLIP,
+                                         CTRL.SLIP_IRQ_EN, ID 0x4B504E02) on kpn_c5's
+                                         routed database, beside the three grades, whose
+                                         final DEFs are unchanged
 =======  =======  =====================  ==================================================
 
 The layout of kpn has not changed since release 1.0, nor that of kpn_c5 since
@@ -116,11 +120,48 @@ Mutants                    30 of 30, 20 of 20        29 of 30, 20 of 20        2
 Scan                       8 chains, shift passes    8 chains, shift passes    8 chains, shift passes    scan shift
 =========================  ========================  ========================  ========================  =========================
 
+3.1 ECO level
+-------------
+
+The figures of kpn_c5_eco1 come from its record run (run record 19) and are
+given below beside kpn_c5's. Its configuration is kpn_c5's, with the register
+changes of the integration notes, section 11.
+
+=========================  ========================  ========================  =========================
+Figure                     kpn_c5                    kpn_c5_eco1               Source
+=========================  ========================  ========================  =========================
+Setup WNS, func SS         +17.0 ps, TNS 0           +17.0 ps, TNS 0           sign-off slack
+Hold WNS, FF               +23.7 ps func,            +18.7 ps func and shift   sign-off slack
+                           +19.9 ps shift            (a new scan hop)
+Hold WNS, SS               +47.7 ps func             +47.7 ps func             sign-off slack
+Die                        34,304 um2                34,304 um2, kpn_c5's      sign-off goals, frozen
+Cells added, removed,      n/a                       276, 22, 0, 0             sign-off frozen
+resized, moved
+Cells added, goal          n/a                       at most 440               sign-off goals
+Registers                  10,034                    10,068                    sign-off size
+Vt mix                     SLVT 9.9%                 SLVT 9.9%                 Vt mix check
+clk insertion, skew, SS    233 to 261 ps, 28 ps      233 to 261 ps, 28 ps      clock report
+Port skew                  13.1 ps                   13.1 ps                   sign-off clocks
+Output start, spread       1,576 cycles, 0           1,576 cycles, 0           bench paced
+Final netlist proof        1,327 compare points      1,327 compare points      final-netlist equivalence
+                                                     against the patched RTL
+Reference netlist          n/a                       10,068 registers proved   sign-off equiv
+                                                     equal to the final
+                                                     netlist
+Static IR drop, estimate   0.66% (4.16 mV)           0.66% (4.16 mV)           sign-off ir
+Power, estimate            32.1 mW                   32.1 mW                   sign-off power
+Coverage                   100% lines,               100% lines,               sign-off coverage
+                           98.9% branches            98.9% branches
+Mutants                    29 of 30, 20 of 20        28 of 30, 20 of 20        sign-off mutants
+                           control                   control
+=========================  ========================  ========================  =========================
+
 4 Hand-off views
 ================
 
 ``make signoff`` builds every view below from a clean checkout, under
-``build/kpn/views``, ``build/kpn_c5/views`` and ``build/kpn_c5_1g05/views``,
+``build/kpn/views``, ``build/kpn_c5/views``, ``build/kpn_c5_1g05/views`` and
+``build/kpn_c5_eco1/views``,
 with the same file names for every grade. The Basilisk-KPN integration notes
 describe each view and its limits, and sections 9 and 10 of the notes give
 the five-column grades' own figures.
@@ -162,7 +203,8 @@ Limits of the checks, as the sign-off command reported them:
 
 - The sign-off's comparison of the synthesized netlist with the RTL is not a
   full proof: 956 of 29,449 compare points at kpn, 1,198 of 31,051 at kpn_c5
-  and 1,196 of 31,051 at kpn_c5_1g05 rest on 20,000 random cycles. The project's equivalence job proves
+  1,196 of 31,051 at kpn_c5_1g05 and 1,204 of 31,153 at kpn_c5_eco1 rest on
+  20,000 random cycles. The project's equivalence job proves
   the placed netlist (in CI) and the final, routed netlist (in ``make
   signoff``) of each level equal to the RTL at every compare point.
 - The DRC deck ran on part of the die's windows, and markers in rules that
@@ -172,7 +214,13 @@ Limits of the checks, as the sign-off command reported them:
   others in their place. At kpn every drawn mutant was caught. At both five-column
   levels one survived (rtl/kpn_requant.sv line 90 in the fifth column's upper
   requantizer), which the top-level bench cannot see and the requantizer unit
-  bench catches (run record 11).
+  bench catches (run record 11). At kpn_c5_eco1, whose added module changes
+  the draw, a second survived: the reset of u_apply.product_last_q removed
+  (rtl/kpn_kernel_apply.sv line 73). That register reloads the reset tap_last
+  flag at every edge of a reset of the minimum length, so no legal stimulus
+  shows the mutant, and no test was added for it.
+- The frozen check counts no fill or decap cell, so the ECO's refilled windows
+  have no except entry (run record 18).
 - The crossing of rst_n in shift mode is listed with a reason and not verified.
 
 Known weaknesses:

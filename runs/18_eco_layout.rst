@@ -66,7 +66,8 @@ cells.
 =========================
 
 The flow's final timing, in sessions that extract as the sign-off does, gave
-the figures below, which equal those of kpn_c5 for setup. The repair added 7
+the figures below, which equal those of kpn_c5 for setup. The final stage's
+design area is 19,932 um2, against 19,902 um2 in the same report of kpn_c5. The repair added 7
 hold buffers on the new paths, after the layout tool's session read +6.3 ps of
 hold before it.
 

@@ -36,6 +36,8 @@ Run   Level        Record                      Stage         WNS (ps)   TNS (ps)
 17    kpn          17_release_1_2.rst          sign-off      +12.8      0         +18.8      8           0           19,177
 17    kpn_c5       17_release_1_2.rst          sign-off      +17.0      0         +19.9      4           0           19,799
 17    kpn_c5_1g05  17_release_1_2.rst          sign-off      +11.3      0         +23.2      2           0           20,065
+18    kpn_c5_eco1  18_eco_layout.rst           GDS           +17.0      0         +18.7      n/a         0           19,932
+19    kpn_c5_eco1  19_eco_record.rst           sign-off      +17.0      0         +18.7      n/a         0           19,932
 ====  ===========  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
 
 Runs 01 to 03 had the five-column RTL and runs 04 to 10 the four-column
@@ -59,4 +61,6 @@ before it wrote its report, so only its failing items were read. For runs 03 and
 repair on its own extraction, since their final reports lacked the wire
 parasitics (run 06). Overflow counts the tracks over capacity after global
 routing, and the DRC count is the router's own check. Area figures marked
-n/a were not recorded for that run.
+n/a were not recorded for that run. The ECO level routes only its changed
+nets incrementally on kpn_c5's routed database, so it has no overflow figure
+of its own.

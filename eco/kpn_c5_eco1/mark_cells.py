@@ -31,7 +31,7 @@ def main():
     parser.add_argument("--final", required=True, help="DEF of the ECO's layout")
     parser.add_argument("--picture", required=True, help="picture of the final DEF spanning the die")
     parser.add_argument("--output", required=True)
-    parser.add_argument("--width", type=int, default=1200, help="width of the output in pixels")
+    parser.add_argument("--width", type=int, default=800, help="width of the output in pixels")
     args = parser.parse_args()
 
     start, _ = components(args.start)

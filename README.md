@@ -12,6 +12,9 @@ array columns and about 55,000 cells, serves 4K24 at 1.0 GHz, and kpn_c5,
 with five columns and about 58,000 cells, serves 4K30 at 1.0 GHz.
 kpn_c5_1g05 is the five-column block closed at a 0.95 ns clock (1.053 GHz)
 in kpn_c5's outline, so that a 4K30 frame sent as whole tiles fits.
+kpn_c5_eco1 is kpn_c5 with a sticky status bit, STATUS.START_SLIP, that tells
+the ISP when a tile's output started late, added by a functional ECO on
+kpn_c5's routed database.
 
 ![Routed layout of kpn](runs/signoff_layout.png)
 
@@ -28,33 +31,37 @@ layout of its first sign-off run, run 15 (`runs/15_speed_grade_layout.rst`).
 The release 1.2 run of `make signoff SIGNOFF_ARGS=--release` on commit
 4e6e4e6 rebuilt the three layouts, those of kpn and kpn_c5 byte for byte as
 released and that of kpn_c5_1g05 as in runs 15 and 16, and judged the three
-levels (`runs/17_release_1_2.rst`).
+levels (`runs/17_release_1_2.rst`). The kpn_c5_eco1 figures come from its
+record run on commit 1b3ecda's ECO layout in the working copy of commit
+9730b3a (`runs/19_eco_record.rst`), and the release 1.3 run of `make signoff
+SIGNOFF_ARGS=--release` on commit 1b3ecda rebuilt the four layouts and judged
+the four levels (`runs/20_release_1_3.rst`).
 Setup is at SS with 30 ps of uncertainty and 5% derates, hold at FF and SS
 with 10 ps. Figures that rest on the SRAMs' typical-only timing and power
 views are estimates.
 
-| Target | Specification | kpn (4 columns) | kpn_c5 (5 columns) | kpn_c5_1g05 (5 columns, 0.95 ns) | Source |
-|---|---|---|---|---|---|
-| Core clock | 1.0 GHz (kpn_c5_1g05: 0.95 ns) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +12.8 ps, TNS 0 (func, SS) | setup WNS +17.0 ps, TNS 0 (func, SS) | setup WNS +11.3 ps, TNS 0 (func, SS) | sign-off slack |
-| Hold | met at FF, 10 ps uncertainty | +24.0 ps func, +18.8 ps shift (FF); +50.4 ps func (SS) | +23.7 ps func, +19.9 ps shift (FF); +47.7 ps func (SS) | +23.7 ps func, +23.2 ps shift (FF); +48.6 ps func (SS) | sign-off slack |
-| APB clock | 100 MHz, asynchronous to clk | met; 784 crossings, all listed and checked | met; 776 crossings, all listed and checked | met; 776 crossings, all listed and checked | sign-off slack, crossings |
-| Port budgets | s_axis 400 ps, m_axis 450 ps, APB 5 ns, shift 5 ns | applied from the mean clock arrival; port skew 13.7 ps | the same; port skew 13.1 ps | the same; port skew 17.2 ps | sign-off sdc, clocks |
-| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off slack |
-| Full scan, clock gating | every flop scanned, clock gates throughout | 9,500 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | scan shift simulation, floorplan and scan check |
-| Outline | 1.6:1, long west to east, 54% at freeze; kpn_c5_1g05 in kpn_c5's outline | core 226.26 x 140.40 um, die 33,370 um2 (goal at most 33,370); 54.2% at the start | core 229.23 x 142.56 um, die 34,304 um2 (goal at most 34,304); 54.3% at the start | kpn_c5's core and die, 34,304 um2 (goal at most 34,304); 55.0% at the start | floorplan check, sign-off goals |
-| Layers | signals to M7, M8 and M9 for power | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7 | sign-off routing, floorplan check |
-| Static IR drop | within 2.5% per rail | 1.00% (6.33 mV), estimate | 0.66% (4.16 mV), estimate | 0.70% (4.41 mV), estimate | sign-off ir |
-| Vt mix | SLVT at most 25% of cells | SLVT 9.5%, LVT 18.4%, RVT 72.1% | SLVT 9.9%, LVT 19.1%, RVT 71.0% | SLVT 11.5%, LVT 20.3%, RVT 68.2% | Vt mix check |
-| Throughput | 20/C cycles per pixel at an accepted C (4 to 6) | 5,120 cycles per tile, 20.0; 200 Mpix/s (4K24) | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | 4,096 cycles per tile, 20.0; 263.2 Mpix/s | bench workload, sign-off goals |
-| Whole-tile 4K30 frame | kpn_c5_1g05: share at most 1.0 | not a target | 1.0027, not met (finding G1) | 0.9526 | sign-off goals |
-| Constant output start | the same for all tiles and gains | 1,578 cycles after the last input beat, spread 0 | 1,576 cycles, spread 0 | 1,576 cycles, spread 0 | bench paced, sign-off goals |
-| Logit to output | at most 22 cycles | 21 (20 to the kernel-apply register, 1 in the output stage) | 21 | 21 (19.95 ns) | softmax unit bench |
-| Backpressure | no beat lost or repeated, bit-exact | passes on two random seeds and a downstream that waits for tvalid | the same | the same | bench backpressure, lazy_ready |
-| Stall path | one cycle, no multicycle exception | worst setup from the ready flop +144.6 ps (s_axis_tready), +199.5 ps to clock-gate enables, +336.7 ps to SRAM enables (SS); no exception, whole or in part | +203.7 ps, +261.0 ps, +324.9 ps; no exception | +237.4 ps (s_axis_tready), +188.1 ps (clock-gate enables), +311.4 ps (SRAM enables); no exception | stall report, sign-off slack |
-| Hand-off netlist | equal to the RTL | final netlist proved at all 1,318 compare points | all 1,327 compare points proved | all 1,327 compare points proved | final-netlist equivalence |
-| Size | about 50,000 cells (estimate); five columns at most 126,000 | 55,614 cells after synthesis | 58,509 cells after synthesis | 61,844 cells after synthesis | sign-off size |
-| Power | no target | 31.3 mW on the workload, 23.2 mW of it in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | 33.3 mW, 24.0 mW in the macros, estimate | sign-off power |
-| Clock tree | budgets of the specification | clk insertion 216 to 246 ps, skew 30 ps (SS); 126 to 145 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 239 to 267 ps, 28 ps (SS); 136 to 153 ps, 17 ps (FF) | clock report |
+| Target | Specification | kpn (4 columns) | kpn_c5 (5 columns) | kpn_c5_1g05 (5 columns, 0.95 ns) | kpn_c5_eco1 (ECO on kpn_c5) | Source |
+|---|---|---|---|---|---|---|
+| Core clock | 1.0 GHz (kpn_c5_1g05: 0.95 ns) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +12.8 ps, TNS 0 (func, SS) | setup WNS +17.0 ps, TNS 0 (func, SS) | setup WNS +11.3 ps, TNS 0 (func, SS) | setup WNS +17.0 ps, TNS 0 (func, SS) | sign-off slack |
+| Hold | met at FF, 10 ps uncertainty | +24.0 ps func, +18.8 ps shift (FF); +50.4 ps func (SS) | +23.7 ps func, +19.9 ps shift (FF); +47.7 ps func (SS) | +23.7 ps func, +23.2 ps shift (FF); +48.6 ps func (SS) | +18.7 ps func and shift (FF); +47.7 ps func (SS) | sign-off slack |
+| APB clock | 100 MHz, asynchronous to clk | met; 784 crossings, all listed and checked | met; 776 crossings, all listed and checked | met; 776 crossings, all listed and checked | met; 821 crossings, all listed and checked | sign-off slack, crossings |
+| Port budgets | s_axis 400 ps, m_axis 450 ps, APB 5 ns, shift 5 ns | applied from the mean clock arrival; port skew 13.7 ps | the same; port skew 13.1 ps | the same; port skew 17.2 ps | the same; port skew 13.1 ps | sign-off sdc, clocks |
+| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off slack |
+| Full scan, clock gating | every flop scanned, clock gates throughout | 9,500 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | 10,068 flops in 8 chains (chain 4 1,426, chain 7 291); shift through every chain passes | scan shift simulation, floorplan and scan check |
+| Outline | 1.6:1, long west to east, 54% at freeze; kpn_c5_1g05 in kpn_c5's outline | core 226.26 x 140.40 um, die 33,370 um2 (goal at most 33,370); 54.2% at the start | core 229.23 x 142.56 um, die 34,304 um2 (goal at most 34,304); 54.3% at the start | kpn_c5's core and die, 34,304 um2 (goal at most 34,304); 55.0% at the start | kpn_c5's die kept (frozen outline, pins, placement, clock tree, M8 and M9); 276 cells added (goal at most 440), 22 removed, 0 moved | floorplan check, sign-off goals |
+| Layers | signals to M7, M8 and M9 for power | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7 | sign-off routing, floorplan check |
+| Static IR drop | within 2.5% per rail | 1.00% (6.33 mV), estimate | 0.66% (4.16 mV), estimate | 0.70% (4.41 mV), estimate | 0.66% (4.16 mV), estimate | sign-off ir |
+| Vt mix | SLVT at most 25% of cells | SLVT 9.5%, LVT 18.4%, RVT 72.1% | SLVT 9.9%, LVT 19.1%, RVT 71.0% | SLVT 11.5%, LVT 20.3%, RVT 68.2% | SLVT 9.9% | Vt mix check |
+| Throughput | 20/C cycles per pixel at an accepted C (4 to 6) | 5,120 cycles per tile, 20.0; 200 Mpix/s (4K24) | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | 4,096 cycles per tile, 20.0; 263.2 Mpix/s | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | bench workload, sign-off goals |
+| Whole-tile 4K30 frame | kpn_c5_1g05: share at most 1.0 | not a target | 1.0027, not met (finding G1) | 0.9526 | 1.0027, not met (finding G1) | sign-off goals |
+| Constant output start | the same for all tiles and gains | 1,578 cycles after the last input beat, spread 0 | 1,576 cycles, spread 0 | 1,576 cycles, spread 0 | 1,576 cycles, spread 0; STATUS.START_SLIP set exactly for tiles that start later | bench paced, sign-off goals |
+| Logit to output | at most 22 cycles | 21 (20 to the kernel-apply register, 1 in the output stage) | 21 | 21 (19.95 ns) | 21 | softmax unit bench |
+| Backpressure | no beat lost or repeated, bit-exact | passes on two random seeds and a downstream that waits for tvalid | the same | the same | the same | bench backpressure, lazy_ready |
+| Stall path | one cycle, no multicycle exception | worst setup from the ready flop +144.6 ps (s_axis_tready), +199.5 ps to clock-gate enables, +336.7 ps to SRAM enables (SS); no exception, whole or in part | +203.7 ps, +261.0 ps, +324.9 ps; no exception | +237.4 ps (s_axis_tready), +188.1 ps (clock-gate enables), +311.4 ps (SRAM enables); no exception | no exception on a path from the ready flop; the slip detector reads no stall | stall report, sign-off slack |
+| Hand-off netlist | equal to the RTL | final netlist proved at all 1,318 compare points | all 1,327 compare points proved | all 1,327 compare points proved | all 1,327 compare points proved against the patched RTL; equal to the reference netlist at all 10,068 registers | final-netlist equivalence |
+| Size | about 50,000 cells (estimate); five columns at most 126,000 | 55,614 cells after synthesis | 58,509 cells after synthesis | 61,844 cells after synthesis | 59,834 cells after synthesis of the patched RTL | sign-off size |
+| Power | no target | 31.3 mW on the workload, 23.2 mW of it in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | 33.3 mW, 24.0 mW in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | sign-off power |
+| Clock tree | budgets of the specification | clk insertion 216 to 246 ps, skew 30 ps (SS); 126 to 145 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 239 to 267 ps, 28 ps (SS); 136 to 153 ps, 17 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | clock report |
 
 The three grades are signed off: the release 1.2 run ended with SIGNOFF PASS
 at each level, with the lock compared, the record check judged and every
@@ -66,7 +73,10 @@ check caught 30 of 30 mutants at kpn and 29 of 30 at both five-column levels,
 and 20 of 20 in control logic at all three. The one survivor at five columns
 rounds negative ties in the fifth column's upper requantizer differently,
 which no output pixel of the top-level bench shows; the requantizer unit bench
-catches it (`runs/11_c5_layout.rst`).
+catches it (`runs/11_c5_layout.rst`). At kpn_c5_eco1, where the patched RTL
+changes the draw, the check caught 28 of 30 and 20 of 20. Its second survivor
+drops the reset of one kernel-apply flag that reloads its reset input at every
+edge of a legal reset, so no test can show it.
 
 All grades meet the rate of 20/C cycles per pixel. A frame sent as whole
 tiles, 8,160 tiles for 2,160 lines, needs 0.27% more cycles than 1.0 GHz gives
@@ -106,6 +116,21 @@ period from the level's design description, so synthesis maps the netlist
 for that period. Its layout settings source kpn_c5's. Adding the grade left
 the netlists and final DEFs of kpn and kpn_c5 unchanged byte for byte.
 
+The ECO level kpn_c5_eco1 changes no released file of RTL, bench,
+constraints or flow (specification section 18, design review section 6). Its
+RTL and bench changes are patches in `eco/kpn_c5_eco1/`, which make applies
+to a copy under `build/kpn_c5_eco1/src`, and its layout is a script on the
+final database of kpn_c5, which make rebuilds from the released inputs: the
+reference netlist's cones of the new and changed registers are cut at
+register outputs and ports, placed in windows freed of fill beside their tap
+points with every start cell fixed, routed, repaired on the sign-off's
+extraction and refilled. Its sign-off configuration holds the layout to
+kpn_c5's under `[frozen]`. CI runs its patch step, its function checks on the
+patched RTL, the proof of its reference netlist and, after the other levels,
+kpn_c5's route, the ECO, its early sign-off and the proof of its final
+netlist; a clean clone with an empty HOME took 19.0 minutes with another
+sign-off run sharing the machine.
+
 ## Releases
 
 | Release | Commit | Run record | Change |
@@ -114,6 +139,7 @@ the netlists and final DEFs of kpn and kpn_c5 unchanged byte for byte.
 | 1.0.1 | 527d753 | `runs/13_release_1_0_1.rst` | kpn hand-off corrections, layout unchanged: a standalone SDC for every mode and corner, the final netlist fully proved in `make signoff`, the stall report on the sign-off's extraction and judging every exception |
 | 1.1 | 68f0fed | `runs/14_release_1_1.rst` | the five-column grade kpn_c5 for 4K30 beside kpn, whose final DEF is unchanged; scan-enable slew repair in the ECO stage (no change at kpn) |
 | 1.2 | 4e6e4e6 | `runs/17_release_1_2.rst` | the speed grade kpn_c5_1g05 at 0.95 ns for whole-tile 4K30 frames beside kpn and kpn_c5, whose final DEFs are unchanged; the clk period taken from each level's design description; final timing on the sign-off's extraction |
+| 1.3 | 1b3ecda | `runs/20_release_1_3.rst` | the ECO level kpn_c5_eco1: STATUS.START_SLIP, CTRL.SLIP_IRQ_EN and ID 0x4B504E02 added by a functional ECO on kpn_c5's routed database, beside the three grades, whose final DEFs are unchanged |
 
 Since 1.0, three weaknesses listed then no longer hold: the standalone SDCs
 are exact at every corner, the stall report agrees with the sign-off and
