@@ -863,7 +863,8 @@ path at FF is a scan hop between two new detector flops.
 Figure                               kpn_c5            kpn_c5_eco1
 ===================================  ================  ================
 Setup, func, SS                      +17.0 ps          +17.0 ps
-Hold, func and shift, FF             +19.9 ps          +18.7 ps
+Hold, func, FF                       +23.7 ps          +18.7 ps
+Hold, shift, FF                      +19.9 ps          +18.7 ps
 Hold, func, SS                       +47.7 ps          +47.7 ps
 clk insertion, SS                    233 to 261 ps     233 to 261 ps
 clk skew, SS and FF                  28 ps, 19 ps      28 ps, 19 ps

@@ -32,8 +32,8 @@ The release 1.2 run of `make signoff SIGNOFF_ARGS=--release` on commit
 4e6e4e6 rebuilt the three layouts, those of kpn and kpn_c5 byte for byte as
 released and that of kpn_c5_1g05 as in runs 15 and 16, and judged the three
 levels (`runs/17_release_1_2.rst`). The kpn_c5_eco1 figures come from its
-record run on commit 1b3ecda's ECO layout in the working copy of commit
-9730b3a (`runs/19_eco_record.rst`), and the release 1.3 run of `make signoff
+record run in the working copy of commit 9730b3a, whose layout inputs equal
+those of commit 1b3ecda (`runs/19_eco_record.rst`), and the release 1.3 run of `make signoff
 SIGNOFF_ARGS=--release` on commit 1b3ecda rebuilt the four layouts and judged
 the four levels (`runs/20_release_1_3.rst`).
 Setup is at SS with 30 ps of uncertainty and 5% derates, hold at FF and SS
