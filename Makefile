@@ -482,8 +482,8 @@ signoff:
 .PHONY: $(SIGNOFF_LEVELS)
 $(SIGNOFF_LEVELS): signoff-of-%:
 	@mkdir -p build/signoff/status
-	if $(MAKE) signoff-level LEVEL=$*; then echo passed; else echo FAILED; fi > build/signoff/status/$*.new
-	mv build/signoff/status/$*.new build/signoff/status/$*
+	if $(MAKE) signoff-level LEVEL=$*; then result=passed; else result=FAILED; fi; \
+	echo $$result > build/signoff/status/$*
 
 signoff-of-$(ECO_LEVEL): $(filter signoff-of-$(ECO_BASE),$(SIGNOFF_LEVELS))
 
