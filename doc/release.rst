@@ -10,7 +10,9 @@ five-column block at 1.053 GHz (0.95 ns) in kpn_c5's outline, which takes a
 4K30 frame sent as whole tiles. The ECO level kpn_c5_eco1 is kpn_c5 with a
 sticky status bit that reports a late output start, added by a functional ECO
 on kpn_c5's routed database. Release 1.3 is commit 1b3ecda, judged by the
-release run of run record "20 Release 1.3".
+release run of run record "20 Release 1.3", which ended with SIGNOFF PASS at
+the four levels and every check of the project's own passing on the same
+builds.
 
 1 Releases
 ==========

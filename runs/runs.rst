@@ -38,6 +38,10 @@ Run   Level        Record                      Stage         WNS (ps)   TNS (ps)
 17    kpn_c5_1g05  17_release_1_2.rst          sign-off      +11.3      0         +23.2      2           0           20,065
 18    kpn_c5_eco1  18_eco_layout.rst           GDS           +17.0      0         +18.7      n/a         0           19,932
 19    kpn_c5_eco1  19_eco_record.rst           sign-off      +17.0      0         +18.7      n/a         0           19,932
+20    kpn          20_release_1_3.rst          sign-off      +12.8      0         +18.8      8           0           19,177
+20    kpn_c5       20_release_1_3.rst          sign-off      +17.0      0         +19.9      4           0           19,799
+20    kpn_c5_1g05  20_release_1_3.rst          sign-off      +11.3      0         +23.2      2           0           20,065
+20    kpn_c5_eco1  20_release_1_3.rst          sign-off      +17.0      0         +18.7      n/a         0           19,932
 ====  ===========  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
 
 Runs 01 to 03 had the five-column RTL and runs 04 to 10 the four-column

@@ -63,10 +63,14 @@ views are estimates.
 | Power | no target | 31.3 mW on the workload, 23.2 mW of it in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | 33.3 mW, 24.0 mW in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | sign-off power |
 | Clock tree | budgets of the specification | clk insertion 216 to 246 ps, skew 30 ps (SS); 126 to 145 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 239 to 267 ps, 28 ps (SS); 136 to 153 ps, 17 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | clock report |
 
-The three grades are signed off: the release 1.2 run ended with SIGNOFF PASS
-at each level, with the lock compared, the record check judged and every
-planted fault caught, and every check of the project's own passed on the same
-builds.
+The three grades and the ECO level are signed off: the release 1.3 run ended
+with SIGNOFF PASS at each of the four levels, with the lock compared, the
+record check judged and every planted fault caught, and every check of the
+project's own and the unit benches passed on the same builds. The run's own
+summary step exited with 1, because the released Makefile wrote each level's
+whole output where the summary looked for the word passed; the results above
+come from each level's report and own checks (`runs/20_release_1_3.rst`), and
+commit 6314096 fixed the summary.
 
 Coverage is 100% of lines and 98.9% of branches at both widths. The mutation
 check caught 30 of 30 mutants at kpn and 29 of 30 at both five-column levels,
