@@ -827,8 +827,9 @@ level. To be told of a broken stream contract (section 4), software sets
 CTRL.SLIP_IRQ_EN, and on the interrupt reads STATUS, clears START_SLIP by
 writing 1 to bit 2, and reports the slip to the tone mapper's owner, since
 the tone mapper has no elastic buffer. The block itself needs no action: the
-bit only reports. The bit is set about 4 pclk cycles after the late first
-beat, presetn clears it, and rst_n leaves it as it is.
+bit only reports. The Basilisk-KPN interface specification, section 5.2,
+gives the pclk edge by which the bit is set. presetn clears it, and rst_n
+leaves it as it is.
 
 11.3 Scan
 ---------

@@ -254,11 +254,15 @@ At kpn_c5_eco1, STATUS.START_SLIP is set when a tile's first output beat is
 offered more than 1,576 clk cycles after the cycle in which its last input
 beat was accepted, counting from that handshake to the first cycle in which
 m_axis_tvalid is high with the beat. A tile dropped for a framing error, or cut
-by a core reset before its first beat, never sets it. The bit is set about 4
-pclk cycles after the late beat is offered. presetn clears it and loses a slip
-that is still crossing to pclk. rst_n leaves it as it is, and a slip offered
-less than 4 pclk cycles before rst_n falls may be lost. The other levels have
-neither START_SLIP nor SLIP_IRQ_EN, and read those bits as 0.
+by a core reset before its first beat, never sets it. The bit is set at the
+latest at the third rising edge of pclk after the clk edge that ends the first
+cycle in which the late beat is offered, and irq, where CTRL.SLIP_IRQ_EN is
+set, follows at the next pclk edge. As for the resets in section 7.1, the count
+may be one edge later if the first of these pclk edges samples the crossing
+while it changes. presetn clears the bit and loses a slip that is still
+crossing to pclk. rst_n leaves it as it is, and a slip offered less than 4 pclk
+cycles before rst_n falls may be lost. The other levels have neither START_SLIP
+nor SLIP_IRQ_EN, and read those bits as 0.
 
 TILE_COUNT counts the output tiles whose last beat has been accepted. Its
 value reaches APB through a handshake and trails the core by up to 8 pclk

@@ -1721,9 +1721,14 @@ cycles, so no slip event merges with another.
 ------------------------
 
 The slip event crosses to pclk through a second instance of the acknowledged
-toggle crossing of FRAME_ERR (section 9.2), and STATUS.START_SLIP is set in the
-pclk cycle after the toggle has been synchronized, at most about 4 pclk cycles
-after the first beat is offered. irq follows one pclk cycle later. The APB
+toggle crossing of FRAME_ERR (section 9.2). The core side changes its toggle at
+the clk edge that ends cycle f, the two flops of the pclk synchronizer take it
+at the first and second rising edges of pclk after that edge, and
+STATUS.START_SLIP is set at the third. The bit is therefore set at the latest
+at the third rising edge of pclk after the clk edge that ends cycle f, at most
+30 ns after that edge at the nominal clocks. As for the resets in section 9.3,
+the count may be one edge later if the first of these pclk edges samples the
+toggle while it changes. irq follows at the next pclk edge. The APB
 side takes an event only while neither presetn nor its view of rst_n holds it
 in reset, so the toggle that a core reset clears is never taken as an event.
 This relies on the core side clearing its toggle within one pclk period of
@@ -1853,8 +1858,9 @@ has twelve runs, the eleven of section 14.2 and the run slip. In every run it
 measures each tile's output start f - t and keeps a model of
 STATUS.START_SLIP, which it checks on every STATUS read and, while
 CTRL.SLIP_IRQ_EN is the only enable, on irq at every pclk edge. The model
-sets the bit 5 pclk cycles after a late first beat is offered and follows
-section 18.5 at each reset. Where that section allows either outcome, the
+expects the bit from the third rising edge of pclk after the clk edge that
+ends cycle f, the bound of section 18.5, and fails on a STATUS read or irq
+after that edge that misses it. It follows section 18.5 at each reset. Where that section allows either outcome, the
 next read decides it and every later read must agree. The paced run must
 never see the bit set. The runs are listed below where they differ from
 section 14.2.
@@ -1870,7 +1876,15 @@ slip           a tile 3,000 cycles after the previous one (start 2,672), tready
                of 1 swept over the pclk edge of a new event
 core_reset     rst_n at its minimum with the bit set, which keeps it, then
                rst_n 3 clk cycles after a late first beat, then a slip after
-               the reset
+               the reset. Then rst_n at its minimum falling a quarter clk
+               cycle into each cycle from f to f + 44 of a late first beat,
+               the phase of pclk to cycle f moving by one clk cycle from one
+               offset to the next, with the outcome of section 18.5 checked
+               at each (set from f + 40 on, either before) and reads showing
+               no slip after the reset. Then rst_n, in the first and in the
+               eighth clk cycle after a pclk edge, after a slip whose bit was
+               set and cleared by a write of 1, which must leave the bit
+               clear, and a slip that leaves the block
 apb_reset      presetn clears a set bit, and presetn 3 clk cycles after a late
                first beat loses that slip, then a slip after the reset
 both_resets    both resets at rst_n's minimum 3 clk cycles after a late first
@@ -1883,3 +1897,13 @@ slip run checks both. Each reset run reads a register in the first pclk cycle
 after each reset ends. The ECO level's bench was seen to fail on three broken
 copies of the patched RTL (the detector's limit one cycle late, a write of 1
 winning over a set, no event sent).
+
+In the rst_n sweep of the run core_reset, a slip was lost where rst_n fell
+before the first pclk edge after the clk edge that ends cycle f, and set
+otherwise (lost at offsets 0 to 5 and 10, set at 6 to 9 and from 11 to 44).
+Both outcomes occur, and every loss lies in the window where section 18.5
+leaves the outcome free. The run core_reset was seen to fail on broken copies
+of the patched RTL in which the core side keeps its toggle through rst_n, the
+view of rst_n clears START_SLIP, or the APB side of the crossing ignores its
+view of rst_n or takes an event while that view holds it in reset. The runs
+slip and core_reset fail on a copy that sets the bit one pclk edge later.
