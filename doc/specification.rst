@@ -1907,3 +1907,232 @@ of the patched RTL in which the core side keeps its toggle through rst_n, the
 view of rst_n clears START_SLIP, or the APB side of the crossing ignores its
 view of rst_n or takes an event while that view holds it in reset. The runs
 slip and core_reset fail on a copy that sets the bit one pclk edge later.
+
+19 Leakage recovery of the five-column grade
+============================================
+
+19.1 Level
+----------
+
+The ISP carries two instances of the block, and its leakage budget is the
+reason for the SLVT cap of section 2. The level kpn_c5_lp lowers the leakage
+of the five-column grade by raising the threshold voltage of logic cells that
+have slack to spare after routing. It is made on the routed database of
+kpn_c5_eco1, so it keeps STATUS.START_SLIP and ID 0x4B504E02, and it changes
+no function, wire or cell position.
+
+==================================  ==============================================
+Item                                Name
+==================================  ==============================================
+Level                               kpn_c5_lp
+Start database                      final database of kpn_c5_eco1, rebuilt from
+                                    the released RTL, patches and scripts
+RTL, bench and reference netlist    those of kpn_c5_eco1, unchanged
+Recovery scripts                    eco/kpn_c5_lp/
+Build folder                        build/kpn_c5_lp
+Sign-off configuration              signoff/kpn_c5_lp.toml, with the limits and
+                                    die goal of kpn_c5
+==================================  ==============================================
+
+Every target of sections 2 and 16.1 holds at this level. Its own targets are
+given in section 19.2, and no start cell is moved, added or removed.
+
+19.2 Target
+-----------
+
+The sign-off power analysis of kpn_c5_eco1 at SS on the workload gives
+32.13 mW, of which 1.347 mW is leakage. The instance table of that analysis
+splits the leakage as follows.
+
+=======  ===========  ============  ==========================================
+Vt       Logic cells  Leakage (mW)  Share of standard-cell leakage
+=======  ===========  ============  ==========================================
+SLVT     7,270        0.432         62%
+LVT      13,858       0.175         25%
+RVT      52,357       0.095         14%
+Macros   5            0.645         views of the memories, fixed
+=======  ===========  ============  ==========================================
+
+The level must reach leakage_power_mw at most 1.05 and power_mw at most 31.8.
+The macros keep their 0.645 mW, so the logic cells must fall from 0.702 to at
+most 0.405 mW, a saving of at least 0.297 mW, and the total power must fall by
+at least 0.33 mW. Averaged over their leakage states in the kit's Liberty at
+SS, an LVT cell leaks about 16% of its SLVT counterpart and an RVT cell about
+14% of its LVT counterpart. Stepping every SLVT cell to LVT would therefore
+save at most 0.363 mW and every LVT cell to RVT at most 0.151 mW. A step slows
+a cell by about 17% (SLVT to LVT) and 22% (LVT to RVT).
+
+The start database was timed on the sign-off's extraction at SS in func mode.
+The worst setup slack through a cell, over the paths through its outputs, is
+distributed as follows.
+
+=======  ===============  ===============  ================  ================
+Vt       At least 30 ps   At least 50 ps   At least 100 ps   At least 200 ps
+=======  ===============  ===============  ================  ================
+SLVT     99%              63%              17%               1%
+LVT      99%              87%              41%               5%
+RVT      100%             99%              89%               63%
+=======  ===============  ===============  ================  ================
+
+Most SLVT cells can thus take one step, and many LVT cells a second one. The
+recovery must step about 80% of the SLVT leakage to LVT and a part of the LVT
+cells to RVT to reach the leakage goal. The power goal needs about 0.03 mW
+more than the leakage goal, which further steps and the lower internal energy
+of the slower cells must give.
+
+19.3 Candidates
+---------------
+
+Every logic cell of the start database is a candidate, flops included, except
+the cells below.
+
+==================================  ==============================================
+Excluded cells                      Reason
+==================================  ==============================================
+Clock network: tree buffers and     frozen with the clock tree; a step would move
+inverters, clock gates, and every   insertion delay and skew
+combinational cell with an input
+on a clock net, traced from clk
+and pclk through every cell but a
+flop or a macro
+Both flops of each of the 14        a higher Vt lengthens their resolution time
+two-flop synchronizers (stage1_q
+and stage2_q of the reset and bit
+synchronizers, 28 flops)
+Tie cells                           no delay to trade, negligible leakage
+Tap, fill and decap cells           physical only
+Memories                            macros
+==================================  ==============================================
+
+19.4 Steps and their order
+--------------------------
+
+Steps go SLVT to LVT and LVT to RVT. The kit's SRAM flavour is not used,
+because every script that reads cell views (flow, final timing, stall, clock
+and path reports, scan cell models, GDS merge, equivalence libraries,
+standalone SDC and read-back, Vt mix) knows three flavours, and the goal needs
+no fourth. A Vt step keeps the footprint and every pin shape, so it moves no
+cell and no wire, and the extraction of the start database holds for every
+round.
+
+The recovery works in rounds, each timed in four sessions (SS and FF, func and
+shift) on the sign-off's extraction. A round starts from the worst setup path
+of every endpoint at SS in func mode, and gives each path a budget of its
+slack above the 5 ps floor. The candidates whose next step is allowed are
+ranked by leakage saved per ps of delay added, and each is taken in that order
+if every listed path through it still has budget for its delay increase,
+which is then charged to each of them. A step's delay increase is the cell's
+own arc delay on the path scaled by its cell type's delay ratio between the
+two flavours, taken from the kit's Liberty at SS (from 12% to 35%, where a
+flat 17% would understate an AOI gate or a flop's clock-to-output). A flop's
+step is charged with its clock-to-output increase on the paths it launches and
+its setup-time increase on the path that it captures. A cell on no listed path
+steps only if its own worst slack covers the increase of every cell of its
+path stepping at once. The ranking uses the cell type's leakage averaged over
+its states.
+
+A step is proposed only if, at the same time, the hold slack of every pin of
+the cell at FF and SS in both modes, less the flop's hold-time increase for a
+register, stays above the floor, and the slew at its outputs, scaled by the
+same delay ratio, stays within the limit of section 19.5. The rounds stop when
+a round keeps fewer than 50 steps, or after eight rounds.
+
+19.5 Acceptance rule
+--------------------
+
+A step is kept only if, on the sign-off's extraction with its 5% derates,
+both conditions below hold in func and in shift.
+
+- Every endpoint that the cell launches or feeds keeps at least 5 ps of setup
+  slack at SS, and at least 5 ps of hold slack at FF and at SS, or its start
+  slack where that is less. For a register this includes its own D, SI and SE
+  checks, because no path runs through a register and a higher Vt raises its
+  setup and hold times.
+- Every pin that the step drives or loads stays within Liberty's transition
+  and capacitance limits with the flow's slew margin of 15% (272 ps of the
+  320 ps limit), judged with scan_en and scan_mode released from case
+  analysis, since the case analysis hides the scan-enable tree. A pin that is
+  above 272 ps in the start database (47 pins, the worst at 285 ps) must get
+  no worse.
+
+After each round every session is timed again. At an endpoint that fails,
+every step of the round on its five worst failing paths is taken back, the
+endpoint register's own step among them. At a pin that fails, the round's
+steps of its driver and of the cells it loads are taken back. The sessions
+are then timed again, and the take-back repeats until every endpoint and pin
+meets the rule. The level is written only from a timing of all four sessions
+that meets it.
+
+19.6 Downsizing
+---------------
+
+Downsizing is not used at this level. A smaller drive moves its pins, so its
+nets would need new routing and a new extraction, which the frozen wiring of
+section 19.7 and the timing of section 19.4 on the start database's
+extraction do not allow. The goals of section 19.2 are planned on Vt steps
+alone.
+
+19.7 Frozen items
+-----------------
+
+The sign-off compares the final layout of the level with the final database of
+kpn_c5_eco1 as listed below. The level's own goals are no cell moved, added or
+removed.
+
+========================  ==========================================================
+Item                      What is kept
+========================  ==========================================================
+Ports, pins, pin order    every port, pin shape and pin order on each edge
+Outline                   die and core
+Placement                 every cell in its place, none added or removed
+Clock tree                its cells, places and sinks
+Logic                     every cell and connection; only cell sizes differ, which
+                          covers the Vt steps
+Layers M8 and M9          the power straps and their vias (V7, V8)
+========================  ==========================================================
+
+19.8 Hand-off views
+-------------------
+
+The LEF, pins and outline of kpn_c5_lp equal those of kpn_c5_eco1 and kpn_c5,
+so the level drops into the same place in the ISP. Its Liberty view of each
+corner, netlist, SPEF, GDS and standalone SDCs are its own, because the steps
+change the delays of the paths to and from the ports. The registers, the
+chains, their lengths and parities, and the clock tree are those of
+kpn_c5_eco1.
+
+19.9 What the ISP changes
+-------------------------
+
+An ISP that takes kpn_c5_lp in place of kpn_c5_eco1 swaps the Liberty views,
+netlist, SPEF and GDS and keeps its floorplan, pins, clocks, constraints and
+software. Its power budget falls by the figures of the release datasheet, for
+each instance.
+
+19.10 Verification
+------------------
+
+The level takes the bench, function checks and reference netlist of
+kpn_c5_eco1. The sign-off proves the final netlist against that reference
+netlist, runs the bench on it, and judges timing, electrical limits, power,
+IR and the frozen items. Every own check of kpn_c5_eco1 runs at this level on
+its final database: floorplan and scan, the final-netlist proof against the
+patched RTL, Vt mix, clock report, stall report, scan shift through every
+chain and the four-state reset simulation. The recovery report gives leakage
+by Vt and by unit before and after, the count of each step, the setup-slack
+histogram of the stepped cells and the worst register checks after each
+round, and it fails on a step of an excluded cell.
+
+The planted faults of the level, besides those of kpn_c5_eco1 that apply, are
+given below.
+
+==================================  ==============================================
+Fault                               Caught by
+==================================  ==============================================
+A synchronizer flop stepped up      recovery report
+A clock-tree buffer swapped         frozen clock tree
+The scan-enable drivers stepped up  electrical limits with scan released
+one Vt
+The cells of the worst register to  setup slack
+register path stepped to RVT
+==================================  ==============================================
