@@ -123,3 +123,15 @@ define run_eco
 	    ECO_START_CELLS=$(abspath $(BUILD)/eco_start_cells.txt) \
 	    $(LAYPNR) -exit -threads $(THREADS) $(ECO_DIR)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1
 endef
+
+# ------------------------------------------------------------------------------
+# Leakage recovery
+# ------------------------------------------------------------------------------
+# laypnr applies the recovery's steps to the start database, refills and
+# writes the final database.
+define run_lp
+	env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) SETTINGS_FILE=$(abspath $(SETTINGS)) BUILD_DIR=$(abspath $(BUILD)) \
+	    SDC_FILE=$(abspath $(SDC_FUNC)) SDC_SHIFT_FILE=$(abspath $(SDC_SHIFT)) HOOK_DIR=$(HOOK_DIR) THREADS=$(THREADS) \
+	    LP_START_DB=$(abspath $(LP_START_DB)) LP_STEPS=$(abspath $(BUILD)/lp_steps.txt) \
+	    $(LAYPNR) -exit -threads $(THREADS) $(LP_DIR)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1
+endef
