@@ -15,17 +15,20 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 # all three, each from its own settings. A level's defines and its core clock
 # period come from its design description, which every step that reads the
 # functional constraints finds through KPN_DESIGN. kpn_c5_eco1 is a functional
-# ECO on the final database of kpn_c5, built by the scripts in its eco folder.
-LEVELS               ?= kpn kpn_c5 kpn_c5_1g05 kpn_c5_eco1
+# ECO on the final database of kpn_c5, built by the scripts in its eco folder,
+# and kpn_c5_lp the leakage recovery of kpn_c5_eco1's final database.
+LEVELS               ?= kpn kpn_c5 kpn_c5_1g05 kpn_c5_eco1 kpn_c5_lp
 LEVEL                ?= kpn
 DESIGN_kpn           := design.json
 DESIGN_kpn_c5        := designs/kpn_c5.json
 DESIGN_kpn_c5_1g05   := designs/kpn_c5_1g05.json
 DESIGN_kpn_c5_eco1   := designs/kpn_c5_eco1.json
+DESIGN_kpn_c5_lp     := designs/kpn_c5_eco1.json
 SETTINGS_kpn         := flow/settings.tcl
 SETTINGS_kpn_c5      := flow/settings_kpn_c5.tcl
 SETTINGS_kpn_c5_1g05 := flow/settings_kpn_c5_1g05.tcl
 SETTINGS_kpn_c5_eco1 := flow/settings_kpn_c5_eco1.tcl
+SETTINGS_kpn_c5_lp   := flow/settings_kpn_c5_lp.tcl
 DESIGN               := $(DESIGN_$(LEVEL))
 SETTINGS             := $(SETTINGS_$(LEVEL))
 ifeq ($(DESIGN),)
@@ -49,6 +52,14 @@ ECO_DIR   := eco/$(ECO_LEVEL)
 ECO_SRC   := build/$(ECO_LEVEL)/src
 ifeq ($(LEVEL),$(ECO_LEVEL))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+endif
+
+# The recovery level takes the ECO level's RTL, bench and reference netlist.
+LP_LEVEL := kpn_c5_lp
+LP_DIR   := eco/$(LP_LEVEL)
+ifeq ($(LEVEL),$(LP_LEVEL))
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+SYNTH_DIR := build/$(ECO_LEVEL)/synth
 endif
 SDC_FUNC  := constraints/kpn_func.sdc
 SDC_SHIFT := constraints/kpn_shift.sdc
@@ -110,6 +121,10 @@ endef
 # ------------------------------------------------------------------------------
 synth: $(SYNTH_DIR)/kpn_top.v
 
+ifeq ($(LEVEL),$(LP_LEVEL))
+$(SYNTH_DIR)/kpn_top.v: FORCE
+	$(MAKE) LEVEL=$(ECO_LEVEL) THREADS=$(THREADS) $@
+else
 $(BUILD)/stamps/synth: $(RTL_FILES) $(DESIGN) $(SDC_FUNC) tools/synth.tcl FORCE
 	$(call stamp,$(RTL_FILES) $(DESIGN) $(SDC_FUNC) tools/synth.tcl)
 
@@ -119,6 +134,7 @@ $(SYNTH_DIR)/kpn_top.v: $(BUILD)/stamps/synth
 	$(run_synthesis)
 	@echo "synth $$(( $$(date +%s) - $$(cat $(BUILD)/logs/synth.start) )) s" >> $(BUILD)/logs/times.txt
 	cp $(SDC_FUNC) $(SYNTH_DIR)/kpn_top.sdc
+endif
 
 # ------------------------------------------------------------------------------
 # Layout stages
@@ -155,7 +171,75 @@ $(BUILD)/$(1).def: $(BUILD)/stamps/$(1)
 	$$(call run_layout,$(1))
 	@echo "$(1) $$$$(( $$$$(date +%s) - $$$$(cat $(BUILD)/logs/$(1).start) )) s" >> $(BUILD)/logs/times.txt
 endef
-ifneq ($(LEVEL),$(ECO_LEVEL))
+ifeq ($(LEVEL),$(LP_LEVEL))
+
+# ------------------------------------------------------------------------------
+# Leakage recovery
+# ------------------------------------------------------------------------------
+# The recovery starts from the ECO level's final database, which that level's
+# own rules rebuild, and never writes into its folder. The rounds time the
+# start DEF with the steps applied, four sessions at a time.
+LP_START         := build/$(ECO_LEVEL)/12_final.def
+LP_START_DB      := build/$(ECO_LEVEL)/12_final.odb
+LP_START_NETLIST := build/$(ECO_LEVEL)/12_final.v
+LP_CHAINS        := build/$(ECO_LEVEL)/reports/scan_chains.txt
+LP_THREADS       ?= $(shell echo $$(( $(THREADS) / 4 > 0 ? $(THREADS) / 4 : 1 )))
+LP_SCRIPTS       := $(LP_DIR)/lp_rounds.py $(LP_DIR)/lp_cells.py $(LP_DIR)/lp_timing.tcl
+
+$(LP_START): FORCE
+	$(MAKE) LEVEL=$(ECO_LEVEL) THREADS=$(THREADS) $@
+
+$(LP_START_DB) $(LP_START_NETLIST) $(LP_CHAINS): $(LP_START)
+
+$(BUILD)/lp_library.json: $(LP_DIR)/lp_liberty.py
+	@mkdir -p $(BUILD)
+	python3 $(LP_DIR)/lp_liberty.py --platform $(PLATFORM_DIR) --output $@.new
+	mv $@.new $@
+
+$(BUILD)/stamps/lp_rounds: $(LP_START) FORCE
+	$(call stamp,$(LP_START) $(LP_START_NETLIST) $(LP_SCRIPTS) $(LP_DIR)/lp_liberty.py $(SDC_FUNC) $(SDC_SHIFT) $(DESIGN))
+
+$(BUILD)/lp_steps.txt: $(BUILD)/stamps/lp_rounds $(BUILD)/lp_library.json
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@date +%s > $(BUILD)/logs/lp_rounds.start
+	rm -rf $(BUILD)/rounds
+	python3 $(LP_DIR)/lp_rounds.py --start-def $(LP_START) --netlist $(LP_START_NETLIST) \
+	    --library $(BUILD)/lp_library.json --sdc-func $(SDC_FUNC) --sdc-shift $(SDC_SHIFT) \
+	    --platform $(PLATFORM_DIR) --timing-script $(LP_DIR)/lp_timing.tcl --threads $(LP_THREADS) \
+	    --work $(BUILD)/rounds --steps $@ --summary $(BUILD)/reports/lp_rounds.json \
+	    > $(BUILD)/logs/lp_rounds.log 2>&1 || { tail -n 20 $(BUILD)/logs/lp_rounds.log; exit 1; }
+	@echo "lp_rounds $$(( $$(date +%s) - $$(cat $(BUILD)/logs/lp_rounds.start) )) s" >> $(BUILD)/logs/times.txt
+
+$(BUILD)/stamps/lp_final: $(BUILD)/lp_steps.txt FORCE
+	$(call stamp,$(BUILD)/lp_steps.txt $(LP_START_DB) $(LP_DIR)/lp_final.tcl $(FLOW_COMMON))
+
+$(BUILD)/12_final.def: $(BUILD)/stamps/lp_final $(LP_CHAINS)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@date +%s > $(BUILD)/logs/lp_final.start
+	$(call run_lp,lp_final)
+	cp $(LP_CHAINS) $(BUILD)/reports/scan_chains.txt
+	@echo "lp_final $$(( $$(date +%s) - $$(cat $(BUILD)/logs/lp_final.start) )) s" >> $(BUILD)/logs/times.txt
+
+$(BUILD)/reports/scan_chains.txt: $(BUILD)/12_final.def
+
+# The recovery report compares the final DEF with the start and fails on a
+# step of an excluded cell.
+.PHONY: recovery-report
+recovery-report: $(BUILD)/12_final.def $(BUILD)/lp_library.json
+	python3 $(LP_DIR)/lp_report.py --start-def $(LP_START) --final-def $(BUILD)/12_final.def \
+	    --netlist $(LP_START_NETLIST) --library $(BUILD)/lp_library.json \
+	    --rounds $(BUILD)/reports/lp_rounds.json --start-timing $(BUILD)/rounds/round_0/SS_func.tsv \
+	    --output $(BUILD)/reports/recovery.txt
+	tail -n 1 $(BUILD)/reports/recovery.txt | grep -qx "RECOVERY PASS"
+
+# Layout picture for the run records, with the cells coloured by Vt (SLVT
+# red, LVT yellow, RVT blue, macros grey)
+.PHONY: lp-picture
+lp-picture: $(BUILD)/12_final.def
+	python3 $(LP_DIR)/vt_picture.py --final $(BUILD)/12_final.def \
+	    --platform $(PLATFORM_DIR) --output runs/$(LEVEL)_layout.png
+
+else ifneq ($(LEVEL),$(ECO_LEVEL))
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 else
 
@@ -432,11 +516,19 @@ ci-eco-layout:
 	signoff run signoff/$(ECO_LEVEL).toml --early build/$(ECO_LEVEL)/12_final.def -j $(THREADS) \
 	    --out build/signoff/ci_early_$(ECO_LEVEL)
 	$(MAKE) LEVEL=$(ECO_LEVEL) equiv-final
+	signoff run signoff/$(LP_LEVEL).toml --early build/$(ECO_LEVEL)/12_final.def -j $(THREADS) \
+	    --out build/signoff/ci_early_$(LP_LEVEL)
 
 $(CI_LEVELS): ci-%:
 	$(MAKE) ci-level LEVEL=$*
 
-ifneq ($(LEVEL),$(ECO_LEVEL))
+ifeq ($(LEVEL),$(LP_LEVEL))
+# The recovery level's layout needs the ECO level's routed database, so CI
+# runs its configuration checks here and its early sign-off on that database
+# after the ECO's layout.
+ci-level:
+	signoff run signoff/$(LEVEL).toml --only lock,design -j $(THREADS) --out build/signoff/ci_function_$(LEVEL)
+else ifneq ($(LEVEL),$(ECO_LEVEL))
 ci-level:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out build/signoff/ci_function_$(LEVEL)
@@ -486,6 +578,7 @@ $(SIGNOFF_LEVELS): signoff-of-%:
 	echo $$result > build/signoff/status/$*
 
 signoff-of-$(ECO_LEVEL): $(filter signoff-of-$(ECO_BASE),$(SIGNOFF_LEVELS))
+signoff-of-$(LP_LEVEL): $(filter signoff-of-$(ECO_LEVEL),$(SIGNOFF_LEVELS))
 
 signoff-level: final views
 	status=0; \
@@ -497,6 +590,7 @@ signoff-level: final views
 	$(MAKE) stall-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
+	$(if $(filter $(LEVEL),$(LP_LEVEL)),$(MAKE) recovery-report || status=1;) \
 	echo "LEVEL $(LEVEL): own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 

@@ -298,3 +298,58 @@ cell totals, and the scan rules and frozen items. Finding S6 was worked
 through at the nominal clocks, where the cleared toggle and the reset view
 reach the APB side at the same pclk edge and the reset wins, so the fix is a
 statement and not a change of the crossing.
+
+7 Review of the leakage recovery
+================================
+
+The leakage-recovery level kpn_c5_lp, section 19 of the specification, was
+reviewed twice. The plan of the level was reviewed first against the
+requirements, the released project and the kit's Liberty and LEF views, and
+its findings L1 to L5 were fixed in the plan. Section 19 was then reviewed
+from the requirements and the specification alone, before the recovery script
+was written, with the kit's Liberty views at hand to check its figures. Its
+findings Q1 to Q5 were fixed in section 19 as stated. Both sets are listed
+below with the test or run that covers each.
+
+====  ==============================================  ========  ==================================================  ===================================================
+ID    Failing case                                    Severity  Fix                                                 Covered by
+====  ==============================================  ========  ==================================================  ===================================================
+L1    A slack-only rule breaks the slew limit on      high      A step is kept only if every pin it drives or       Sign-off electrical check of the level in both
+      nets that case analysis holds. The scan-enable            loads stays within Liberty's transition and         modes; the recovery's own check of every pin with
+      tree has ns of slack in shift and is constant             capacitance limits with the flow's slew margin,     scan released; planted fault
+      in func, yet needed its own repair at kpn_c5              judged with scan_en and scan_mode released          scan_enable_stepped
+L2    The released scripts know three Vt flavours     high      Steps stop at RVT. The goal needs no SRAM step      The level's own checks (stall, scan shift, Vt
+      only, so an SRAM-flavour cell breaks the                                                                      mix, final-netlist proof), sign-off drc and lvs,
+      stall report, scan shift, GDS merge and Vt mix                                                                md5 of the released levels' DEFs and GDS in the
+                                                                                                                    release run
+L3    A register's own setup and hold are not         medium    A register's step is also judged at its own D, SI   Sign-off slack check in both modes at every
+      judged, since no path runs through a register             and SE checks, setup at SS and hold at FF and SS    corner; the recovery report's worst register
+                                                                                                                    checks after each round
+L4    CI could be left with no early sign-off of      medium    CI runs the level's lock and design checks and its  The CI log of a clean clone with an empty HOME,
+      the level                                                 early sign-off on the ECO level's database          with its time in the README
+L5    Recovery from kpn_c5 would drop the slip        low       The recovery starts from kpn_c5_eco1's final        The level's bench on the final netlist (gatesim)
+      status of release 1.3                                     database and reference netlist                      and the sign-off's equiv against that level's
+                                                                                                                    reference netlist
+Q1    The first rule of section 19.4 let a cell step  high      Every path gets a budget of its slack above the     The recovery's leakage by round (recovery report)
+      only if its slack covered every cell of its               floor, and each step, ranked by leakage saved per   and the sign-off's leakage figure of the level
+      path stepping at once, about 141 ps for SLVT.             ps, is charged to every path through the cell
+      That reaches a third of the needed saving                 with its own delay times its cell type's delay
+                                                                ratio
+Q2    Read literally, "every cell with a pin on a     high      Section 19.3 lists the clock network as the         Recovery report (fails on a step of an excluded
+      clock net" excludes every flop                            combinational cells traced from the clock ports     cell); planted fault synchronizer_stepped
+                                                                and states that every other flop but the
+                                                                synchronizers' is a candidate
+Q3    Taking back only the worst path's steps can     high      Every round step on the five worst failing paths    The recovery's rounds, which end only on a clean
+      leave a second path of the same endpoint                  of an endpoint is taken back, the endpoint          timing of all four sessions; sign-off slack
+      failing, and a capture register's own step                register's among them, and the sessions are timed
+      lies on no path                                           again until the rule holds
+Q4    Downsizing moves pins, so it contradicts the    medium    Downsizing is not used. The goals are planned on    Sign-off frozen (cells moved, added and removed
+      frozen wiring and the timing on the start                 Vt steps alone                                      0) and routing checks of the level
+      database's extraction
+Q5    The hold floor rejected steps that improve a    low       Hold takes the start slack where it is below the    The recovery's acceptance check in every session
+      hold slack already under 5 ps                             floor, as setup does
+====  ==============================================  ========  ==================================================  ===================================================
+
+The review of section 19 found the leakage ratios of the flavours (15.7% and
+14.6% of the flavour below) and the delay steps close to the section's
+figures.

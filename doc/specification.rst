@@ -1995,10 +1995,10 @@ combinational cell with an input
 on a clock net, traced from clk
 and pclk through every cell but a
 flop or a macro
-Both flops of each of the 14        a higher Vt lengthens their resolution time
+Both flops of each of the 12        a higher Vt lengthens their resolution time
 two-flop synchronizers (stage1_q
 and stage2_q of the reset and bit
-synchronizers, 28 flops)
+synchronizers, 24 flops)
 Tie cells                           no delay to trade, negligible leakage
 Tap, fill and decap cells           physical only
 Memories                            macros
@@ -2016,20 +2016,24 @@ cell and no wire, and the extraction of the start database holds for every
 round.
 
 The recovery works in rounds, each timed in four sessions (SS and FF, func and
-shift) on the sign-off's extraction. A round starts from the worst setup path
-of every endpoint at SS in func mode, and gives each path a budget of its
-slack above the 5 ps floor. The candidates whose next step is allowed are
-ranked by leakage saved per ps of delay added, and each is taken in that order
-if every listed path through it still has budget for its delay increase,
-which is then charged to each of them. A step's delay increase is the cell's
-own arc delay on the path scaled by its cell type's delay ratio between the
-two flavours, taken from the kit's Liberty at SS (from 12% to 35%, where a
-flat 17% would understate an AOI gate or a flop's clock-to-output). A flop's
-step is charged with its clock-to-output increase on the paths it launches and
-its setup-time increase on the path that it captures. A cell on no listed path
-steps only if its own worst slack covers the increase of every cell of its
-path stepping at once. The ranking uses the cell type's leakage averaged over
-its states.
+shift) on the sign-off's extraction. Every path has a budget of its slack at
+SS in func mode above the 5 ps floor. The candidates whose next step is
+allowed are ranked by leakage saved per ps of delay added, and each is taken
+in that order if the largest charge of any path through it, its own step
+included, stays within the worst slack through the cell less the floor. The
+largest charge into and out of every cell is kept for the netlist's timing
+graph and carried forward and back from each step taken, so every path through
+a stepped cell is covered without listing paths, and every path through the
+cell has at least that worst slack. A step's delay increase is the cell's own
+delay on its worst path scaled by its cell type's delay ratio between the two
+flavours, taken from the kit's Liberty at SS (from 12% to 35%, where a flat
+17% would understate an AOI gate or a flop's clock-to-output), and by a
+factor of 1.6 for the slower transition that the cell passes to the cells it
+drives. The factor is the 90th percentile of the measured over the estimated
+slowdown of the paths of a trial round, whose median was 1.23. A flop's step
+is charged with its clock-to-output increase on the paths it launches and its
+setup-time increase on the paths it captures. The ranking uses the cell
+type's leakage averaged over its states.
 
 A step is proposed only if, at the same time, the hold slack of every pin of
 the cell at FF and SS in both modes, less the flop's hold-time increase for a
