@@ -2020,7 +2020,8 @@ shift) on the sign-off's extraction. Every path has a budget of its slack at
 SS in func mode above the 5 ps floor. The candidates whose next step is
 allowed are ranked by leakage saved per ps of delay added, and each is taken
 in that order if the largest charge of any path through it, its own step
-included, stays within the worst slack through the cell less the floor. The
+included, stays within the worst slack through the cell less the floor and a
+proposal margin of 2 ps. The
 largest charge into and out of every cell is kept for the netlist's timing
 graph and carried forward and back from each step taken, so every path through
 a stepped cell is covered without listing paths, and every path through the
@@ -2062,10 +2063,12 @@ both conditions below hold in func and in shift.
 After each round every session is timed again. At an endpoint that fails,
 every step of the round on its five worst failing paths is taken back, the
 endpoint register's own step among them. At a pin that fails, the round's
-steps of its driver and of the cells it loads are taken back. The sessions
-are then timed again, and the take-back repeats until every endpoint and pin
-meets the rule. The level is written only from a timing of all four sessions
-that meets it.
+steps of its driver and of the cells it loads are taken back. A step of an
+earlier round on such a path goes back to the start cell. The sessions are
+then timed again, and the take-back repeats until every endpoint and pin meets
+the rule. A round that four take-backs leave failing is dropped, and the
+recovery ends on the last round that met the rule. The level is written only
+from a timing of all four sessions that meets it.
 
 19.6 Downsizing
 ---------------

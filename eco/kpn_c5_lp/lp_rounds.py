@@ -66,6 +66,8 @@ def read_session(path, step_count):
             data["pins"][pin] = (direction, number(fields[3]), number(fields[4]), number(fields[5]), fields[7] == "1")
             data["arrivals"][pin] = (direction, 0, 0, 0, 0, number(fields[6]))
         elif tag in ("VS", "VH"):
+            if "{" in line or "}" in line:
+                raise SystemExit(f"recovery: unreadable line in {path}: {line.strip()}")
             cells = [item.rsplit("=", 1)[0] for item in fields[3:]]
             data["failures"].append((tag, fields[1], number(fields[2]), cells))
         elif tag == "S":
@@ -256,7 +258,7 @@ def propose(args, masters, steps, refused, excluded, library, timing, start_slew
     candidates.sort(key=lambda item: (-item[0], item[1]))
     chosen = {}
     for _, name, target, charges in candidates:
-        if all(slack == math.inf or graph.through(node, cost) <= slack - args.floor
+        if all(slack == math.inf or graph.through(node, cost) <= slack - args.floor - args.margin
                for node, cost, slack in charges):
             for node, cost, _ in charges:
                 if cost > 0:
@@ -308,6 +310,7 @@ def main():
     parser.add_argument("--rounds", type=int, default=8)
     parser.add_argument("--least-kept", type=int, default=50)
     parser.add_argument("--takebacks", type=int, default=4)
+    parser.add_argument("--margin", type=float, default=2.0)
     args = parser.parse_args()
 
     library = json.load(open(args.library))
@@ -363,16 +366,20 @@ def main():
             if not back:
                 raise SystemExit(f"recovery: round {round_number} fails with no step to take back: {blamed[0][0]}")
             for name in back:
-                if name in steps:
+                # A step of this round goes back to the cell's state before
+                # the round, and one of an earlier round to the start cell.
+                if name in chosen and trial.get(name) == chosen[name] and name in steps:
                     trial[name] = steps[name]
-                    if trial[name] == masters[name]:
-                        del trial[name]
                 else:
                     trial.pop(name, None)
                 refused.add(name)
                 taken_back.append(name)
         else:
-            raise SystemExit(f"recovery: round {round_number} still fails after {args.takebacks} take-backs")
+            # A round that the take-backs cannot clear is dropped, and the
+            # recovery ends on the last round that met the rule.
+            print(f"round {round_number}: still failing after {args.takebacks} take-backs, dropped")
+            summary["dropped_round"] = round_number
+            break
         kept = sum(1 for name, master in trial.items() if steps.get(name) != master)
         steps = trial
         timing = timing_trial

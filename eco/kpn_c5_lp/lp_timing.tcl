@@ -96,8 +96,10 @@ proc path_cells {path} {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
-        if {![get_property $pin is_port] && [get_property $pin direction] eq "output" && $previous ne ""} {
-            lappend cells "[get_full_name [get_cells -of_objects $pin]]=[format %.2f [expr {$arrival - $previous}]]"
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            # A path from a register or a memory starts at its output pin
+            set delay [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
+            lappend cells "[get_full_name [get_cells -of_objects $pin]]=[format %.2f $delay]"
         }
         set previous $arrival
     }
@@ -108,7 +110,7 @@ proc write_paths {out tag delay slack_max per_endpoint} {
     foreach path [find_timing_paths -path_delay $delay -slack_max $slack_max -group_path_count 1000000 \
                       -endpoint_path_count $per_endpoint -unique_paths_to_endpoint] {
         set endpoint [get_full_name [get_property $path endpoint]]
-        puts $out "$tag $endpoint [get_property $path slack] [path_cells $path]"
+        puts $out "$tag $endpoint [get_property $path slack] [join [path_cells $path] { }]"
     }
 }
 

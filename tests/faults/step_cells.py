@@ -7,6 +7,9 @@ import re
 import sys
 
 NEXT = {"SL": "L", "L": "R"}
+# The scan-enable tree is RVT almost throughout, so its fault steps RVT cells
+# to the kit's SRAM flavour, one step up.
+NEXT_SCAN = {"SL": "L", "L": "R", "R": "SRAM"}
 
 
 def scan_enable_tree(netlist):
@@ -54,12 +57,13 @@ def main():
         name, base, flavour = match.group(1), match.group(2), match.group(3)
         clean = name.replace("\\", "")
         wanted = clean in names
-        if args.clock_buffer and base.startswith("BUFx12f") and not step.done:
+        if args.clock_buffer and clean.startswith("clkbuf_") and not step.done:
             wanted = True
-        if not wanted or flavour not in NEXT:
+        steps = NEXT_SCAN if args.scan_enable else NEXT
+        if not wanted or flavour not in steps:
             return match.group(0)
         step.done += 1
-        target = "R" if highest else NEXT[flavour]
+        target = "R" if highest else steps[flavour]
         return f"- {name} {base}_ASAP7_75t_{target} "
 
     step.done = 0
