@@ -82,8 +82,10 @@ foreach pin [get_pins -hierarchical *] {
     set slew  [get_property $pin slew_max]
     set rise  [get_property $pin arrival_max_rise]
     set fall  [get_property $pin arrival_max_fall]
-    puts $out "P [get_full_name $pin] [get_property $pin direction] $setup $hold $slew\
-        [expr {max($rise, $fall)}] [get_property $pin is_clock]"
+    # A register's clock pin sees the falling edge half a period later
+    set clock [get_property $pin is_clock]
+    set arrival [expr {$clock ? $rise : max($rise, $fall)}]
+    puts $out "P [get_full_name $pin] [get_property $pin direction] $setup $hold $slew $arrival $clock"
 }
 
 # ------------------------------------------------------------------------------
