@@ -2039,8 +2039,10 @@ type's leakage averaged over its states.
 A step is proposed only if, at the same time, the hold slack of every pin of
 the cell at FF and SS in both modes, less the flop's hold-time increase for a
 register, stays above the floor, and the slew at its outputs, scaled by the
-same delay ratio, stays within the limit of section 19.5. The rounds stop when
-a round keeps fewer than 50 steps, or after eight rounds.
+same delay ratio, stays within the limit of section 19.5. Once a round keeps
+fewer than 1,000 steps, the rounds go on with the median factor of 1.25,
+guarded by the take-back of section 19.5. They stop when a round keeps fewer
+than 50 steps, when a round is dropped, or after twelve rounds.
 
 19.5 Acceptance rule
 --------------------

@@ -307,7 +307,9 @@ def main():
     parser.add_argument("--period", type=float, default=970.0)
     parser.add_argument("--slew-limit", type=float, default=272.0)
     parser.add_argument("--safety", type=float, default=1.6)
-    parser.add_argument("--rounds", type=int, default=8)
+    parser.add_argument("--late-safety", type=float, default=1.25)
+    parser.add_argument("--late-after", type=int, default=1000)
+    parser.add_argument("--rounds", type=int, default=12)
     parser.add_argument("--least-kept", type=int, default=50)
     parser.add_argument("--takebacks", type=int, default=4)
     parser.add_argument("--margin", type=float, default=2.0)
@@ -383,7 +385,7 @@ def main():
         kept = sum(1 for name, master in trial.items() if steps.get(name) != master)
         steps = trial
         timing = timing_trial
-        record = {"round": round_number, "candidates": candidate_count, "proposed": len(chosen),
+        record = {"round": round_number, "factor": args.safety, "candidates": candidate_count, "proposed": len(chosen),
                   "taken_back": len(taken_back), "kept": kept, "steps": len(steps)}
         record.update(session_summary(timing))
         summary["rounds"].append(record)
@@ -391,7 +393,12 @@ def main():
         with open(args.steps + ".partial", "w") as out:
             for name in sorted(steps):
                 out.write(f"{name} {masters[name]} {steps[name]}\n")
-        if kept < args.least_kept:
+        if args.safety != args.late_safety and kept < args.late_after:
+            # The first factor left the rounds clean, so they go on with the
+            # median factor and the take-backs as the guard.
+            print(f"round {round_number}: fewer than {args.late_after} steps kept, factor {args.late_safety} from here")
+            args.safety = args.late_safety
+        elif kept < args.least_kept:
             break
 
     with open(args.steps + ".new", "w") as out:
