@@ -159,13 +159,17 @@ def main():
 
     # Rounds
     say("Rounds, worst slack (ps) and worst register checks (D, SI, SE) after each")
+    say(f"  {'':5s} {'':8s} {'':6s} {'':6s} {'':6s}  {'setup':>8s} {'hold':>8s} {'hold':>8s} "
+        f"{'hold':>8s} {'hold':>8s}  {'register':>9s} {'register':>8s}")
     say(f"  {'round':>5s} {'proposed':>8s} {'back':>6s} {'kept':>6s} {'steps':>6s}  "
-        f"{'SS func':>8s} {'FF func':>8s} {'SS shift':>8s} {'FF shift':>8s}  {'reg setup':>9s} {'reg hold':>8s}")
+        f"{'SS func':>8s} {'SS func':>8s} {'FF func':>8s} {'SS shift':>8s} {'FF shift':>8s}  {'setup':>9s} "
+        f"{'hold':>8s}")
     for record in rounds["rounds"]:
         register_setup = min(record[s]["register_setup"] for s in ("SS_func", "SS_shift"))
         register_hold = min(record[s]["register_hold"] for s in ("SS_func", "FF_func", "SS_shift", "FF_shift"))
         say(f"  {record['round']:5d} {record['proposed']:8d} {record['taken_back']:6d} {record['kept']:6d} "
-            f"{record['steps']:6d}  {record['SS_func']['setup']:8.1f} {record['FF_func']['hold']:8.1f} "
+            f"{record['steps']:6d}  {record['SS_func']['setup']:8.1f} {record['SS_func']['hold']:8.1f} "
+            f"{record['FF_func']['hold']:8.1f} "
             f"{record['SS_shift']['hold']:8.1f} {record['FF_shift']['hold']:8.1f}  {register_setup:9.1f} "
             f"{register_hold:8.1f}")
     if not rounds["rounds"]:
