@@ -878,3 +878,65 @@ The ECO added 276 cells, 269 from the reference netlist and 7 hold buffers,
 removed 22 gates of the old read-data and interrupt logic, and moved no start
 cell. The standalone SDCs of section 3.2 are made for this level as for the
 others and read back in the same way.
+
+12 Leakage-recovered level
+==========================
+
+The level kpn_c5_lp is kpn_c5_eco1 with logic cells stepped to a higher
+threshold voltage where their paths and pins allow, by the leakage recovery
+of the Basilisk-KPN block specification, section 19. Its views are built by
+``make signoff`` under ``build/kpn_c5_lp/views`` with the same file names,
+and its top module is also named kpn_top. The figures come from its record
+run, run record "22 Record run of kpn_c5_lp", in which the sign-off passed.
+
+12.1 What is identical to kpn_c5_eco1
+-------------------------------------
+
+Every cell keeps its name, place and connections, and every wire, via and
+pin is where it was, so the items below are those of kpn_c5_eco1 (section 11)
+and need no change in the ISP.
+
+- The LEF abstract, the pins, the pin order and the outline.
+- The registers, the function, ID 0x4B504E02 and STATUS.START_SLIP.
+- The scan chains, their lengths and parities (section 11.3).
+- The clock tree, its cells and places, and the power straps on M8 and M9.
+- The constraints and the port budgets.
+
+12.2 New views
+--------------
+
+The Liberty view of each corner, the netlist, the SPEF of each corner, the GDS
+and the standalone SDCs are the level's own, because the cell types changed
+(12,550 cells took a higher Vt) and with them the delays to and from the
+ports. The fill was placed again around the stepped cells. An ISP that swaps
+kpn_c5_eco1 for kpn_c5_lp swaps these files and keeps its floorplan, pins,
+clocks, constraints and software.
+
+12.3 Timing and power
+---------------------
+
+The level's sign-off figures are given below beside kpn_c5_eco1's. Power and
+leakage are at SS on the workload, and rest on the SRAMs' typical views, so
+they are estimates. The ISP carries two instances.
+
+===================================  ================  ================
+Figure                               kpn_c5_eco1       kpn_c5_lp
+===================================  ================  ================
+Setup, func, SS                      +17.0 ps          +5.1 ps
+Hold, func, FF                       +18.7 ps          +18.7 ps
+Hold, shift, FF                      +18.7 ps          +18.7 ps
+Hold, func, SS                       +47.7 ps          +50.2 ps
+Port skew                            13.1 ps           13.1 ps
+Leakage, one instance                1.347 mW          1.039 mW
+Power, one instance                  32.13 mW          31.62 mW
+Power, two instances                 64.26 mW          63.24 mW
+Static IR drop (estimate)            0.66%, 4.16 mV    0.66%, 4.16 mV
+Vt mix                               SLVT 9.9%         SLVT 3.5%
+===================================  ================  ================
+
+Setup falls from +17.0 to +5.1 ps, because the recovery spends every path's
+slack down to its 5 ps floor. Hold, the clock tree and the port skew are
+kpn_c5_eco1's, since no clock cell and no synchronizer flop changed. Against
+kpn_c5_eco1 the two instances save 1.02 mW, 0.62 mW of it leakage. The
+standalone SDCs of section 3.2 were made for this level and read back, the
+largest port-slack gap being 0.09 ps.

@@ -158,6 +158,34 @@ Mutants                    29 of 30, 20 of 20        28 of 30, 20 of 20        s
                            control                   control
 =========================  ========================  ========================  =========================
 
+3.2 Leakage-recovered level
+---------------------------
+
+The figures of kpn_c5_lp come from its record run (run record 22) and are
+given below beside kpn_c5_eco1's. The level is kpn_c5_eco1 with 12,550 logic
+cells stepped to a higher Vt (integration notes, section 12). Power and
+leakage rest on the SRAMs' typical views and are estimates.
+
+=========================  ========================  ========================  =========================
+Figure                     kpn_c5_eco1               kpn_c5_lp                 Source
+=========================  ========================  ========================  =========================
+Leakage (goal 1.05 mW)     1.347 mW                  1.039 mW                  sign-off power
+Power (goal 31.8 mW)       32.13 mW                  31.62 mW                  sign-off power
+Setup WNS, func SS         +17.0 ps, TNS 0           +5.1 ps, TNS 0            sign-off slack
+Hold WNS, FF               +18.7 ps func and shift   +18.7 ps func and shift   sign-off slack
+Hold WNS, SS               +47.7 ps func             +50.2 ps func             sign-off slack
+Cells resized              n/a                       12,550                    sign-off frozen
+Moved, added, removed      n/a                       0, 0, 0                   sign-off frozen
+Vt mix                     SLVT 9.9%                 SLVT 3.5%, LVT 12.2%,     Vt mix check
+                                                     RVT 84.4%
+Port skew                  13.1 ps                   13.1 ps                   sign-off clocks
+clk insertion, skew, SS    233 to 261 ps, 28 ps      233 to 261 ps, 28 ps      clock report
+Final netlist proof        1,327 compare points      1,327 compare points      final-netlist equivalence
+Reference netlist          10,068 registers          10,068 registers          sign-off equiv
+Static IR drop, estimate   0.66% (4.16 mV)           0.66% (4.16 mV)           sign-off ir
+Planted faults             12 of 12                  16 of 16                  sign-off faults
+=========================  ========================  ========================  =========================
+
 4 Hand-off views
 ================
 
@@ -189,7 +217,11 @@ at every corner, mode and check.
 =================
 
 The release has no pending item: no check of the sign-off or of the project's
-own was waived, and no target was relaxed. The following stay open as
+own was waived, and no target was relaxed. The recovery level kpn_c5_lp is
+given in section 3.2 from its record run and is not part of a release yet.
+Its layout was built from steps made by running the recovery's rounds by
+hand, and no run has rebuilt it from an empty folder or judged its recorded
+figures. The following stay open as
 estimates, limits of the checks or known weaknesses.
 
 Estimates:
@@ -217,7 +249,7 @@ Limits of the checks, as the sign-off command reported them:
   levels one survived (rtl/kpn_requant.sv line 90 in the fifth column's upper
   requantizer), which the top-level bench cannot see and the requantizer unit
   bench catches (run record 11). At kpn_c5_eco1, whose added module changes
-  the draw, a second survived: the reset of u_apply.product_last_q removed
+  the draw, a second survived: the reset of u_apply.product_last_q Moved, added, removed      n/a                       0, 0, 0                   sign-off frozen
   (rtl/kpn_kernel_apply.sv line 73). That register reloads the reset tap_last
   flag at every edge of a reset of the minimum length, so no legal stimulus
   shows the mutant, and no test was added for it.
@@ -226,6 +258,14 @@ Limits of the checks, as the sign-off command reported them:
 - The crossing of rst_n in shift mode is listed with a reason and not verified.
 
 Known weaknesses:
+
+- At kpn_c5_lp setup is +5.1 ps at SS, since the recovery spends every path's
+  slack down to a 5 ps floor. The 2,557 SLVT cells left lie on paths with
+  less than 20 ps of slack (run record 21).
+- The frozen check of the clock tree compares cell types, and a planted
+  clock-buffer step was caught, but the recovery's own exclusion of the clock
+  network rests on a trace of the netlist from clk and pclk that no other
+  check repeats.
 
 - At kpn and kpn_c5, a 4K30 or 4K24 frame of whole tiles needs 0.27% more
   cycles than 1.0 GHz gives (section 2). kpn_c5_1g05 covers it only with

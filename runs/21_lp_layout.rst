@@ -1,6 +1,6 @@
-======================================
+========================================
 21 Leakage recovery layouts of kpn_c5_lp
-======================================
+========================================
 
 The recovery steps logic cells of kpn_c5_eco1's final database to a higher
 Vt in timed rounds (specification section 19). Every round is timed in four
@@ -55,7 +55,8 @@ clock pin takes its rising-edge arrival.
 ========
 
 Attempt D is the level's layout: nine rounds, 12,550 cells stepped, the
-worst setup +5.1 ps at SS. Its recovery report (make recovery-report) gives
+worst setup +5.1 ps at SS. Its rounds took 43 minutes at 8 threads (four
+sessions of 2 threads), with the replay of rounds 1 to 4 given below. Its recovery report (make recovery-report) gives
 the lines below.
 
 ::

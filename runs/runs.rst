@@ -43,6 +43,7 @@ Run   Level        Record                      Stage         WNS (ps)   TNS (ps)
 20    kpn_c5_1g05  20_release_1_3.rst          sign-off      +11.3      0         +23.2      2           0           20,065
 20    kpn_c5_eco1  20_release_1_3.rst          sign-off      +17.0      0         +18.7      n/a         0           19,932
 21    kpn_c5_lp    21_lp_layout.rst            GDS           +5.1       0         +18.7      n/a         n/a         19,932
+22    kpn_c5_lp    22_lp_record.rst            sign-off      +5.1       0         +18.7      n/a         0           19,932
 ====  ===========  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
 
 Runs 01 to 03 had the five-column RTL and runs 04 to 10 the four-column
@@ -69,5 +70,5 @@ routing, and the DRC count is the router's own check. Area figures marked
 n/a were not recorded for that run. The ECO level routes only its changed
 nets incrementally on kpn_c5's routed database, so it has no overflow figure
 of its own. The recovery level kpn_c5_lp keeps every wire of kpn_c5_eco1,
-so it has neither an overflow figure nor a router's check of its own; its
-run 21 figures are the flow's final timing on the sign-off's extraction.
+so it has no overflow figure and run 21 no router's check; its run 21
+figures are the flow's final timing on the sign-off's extraction.

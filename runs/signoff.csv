@@ -72,3 +72,21 @@ kpn_c5_eco1,setup_slack_ns,0.016993
 kpn_c5_eco1,synth_cells,59834
 kpn_c5_eco1,timed_endpoints,52189
 kpn_c5_eco1,wire_length_um,408625
+kpn_c5_lp,bench_array_columns,5
+kpn_c5_lp,bench_latency_spread,0
+kpn_c5_lp,bench_tile_cycles,4096
+kpn_c5_lp,bench_tile_latency,1576
+kpn_c5_lp,cell_area_um2,10732.6
+kpn_c5_lp,core_area_um2,32679
+kpn_c5_lp,cycles_per_pixel_times_columns,20
+kpn_c5_lp,die_area_um2,34303.8
+kpn_c5_lp,excepted_endpoints,21152
+kpn_c5_lp,exceptions,18
+kpn_c5_lp,hold_slack_ns,0.018719
+kpn_c5_lp,max_delays_ns,11
+kpn_c5_lp,period_ns,1
+kpn_c5_lp,power_mw,31.6208
+kpn_c5_lp,setup_slack_ns,0.005142
+kpn_c5_lp,synth_cells,59834
+kpn_c5_lp,timed_endpoints,52189
+kpn_c5_lp,wire_length_um,408625

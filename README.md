@@ -14,7 +14,8 @@ kpn_c5_1g05 is the five-column block closed at a 0.95 ns clock (1.053 GHz)
 in kpn_c5's outline, so that a 4K30 frame sent as whole tiles fits.
 kpn_c5_eco1 is kpn_c5 with a sticky status bit, STATUS.START_SLIP, that tells
 the ISP when a tile's output started late, added by a functional ECO on
-kpn_c5's routed database.
+kpn_c5's routed database. kpn_c5_lp is kpn_c5_eco1 with 12,550 logic cells stepped to a
+higher threshold voltage on its routed database, for 23% less leakage.
 
 ![Routed layout of kpn](runs/signoff_layout.png)
 
@@ -35,33 +36,37 @@ levels (`runs/17_release_1_2.rst`). The kpn_c5_eco1 figures come from its
 record run in the working copy of commit 9730b3a, whose layout inputs equal
 those of commit 1b3ecda (`runs/19_eco_record.rst`), and the release 1.3 run of `make signoff
 SIGNOFF_ARGS=--release` on commit 1b3ecda rebuilt the four layouts and judged
-the four levels (`runs/20_release_1_3.rst`).
+the four levels (`runs/20_release_1_3.rst`). The kpn_c5_lp figures come
+from its record run in the working copy of commit 59bdbf0
+(`runs/22_lp_record.rst`), on the layout of run record 21; no release run has
+judged that level yet.
 Setup is at SS with 30 ps of uncertainty and 5% derates, hold at FF and SS
 with 10 ps. Figures that rest on the SRAMs' typical-only timing and power
 views are estimates.
 
-| Target | Specification | kpn (4 columns) | kpn_c5 (5 columns) | kpn_c5_1g05 (5 columns, 0.95 ns) | kpn_c5_eco1 (ECO on kpn_c5) | Source |
-|---|---|---|---|---|---|---|
-| Core clock | 1.0 GHz (kpn_c5_1g05: 0.95 ns) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +12.8 ps, TNS 0 (func, SS) | setup WNS +17.0 ps, TNS 0 (func, SS) | setup WNS +11.3 ps, TNS 0 (func, SS) | setup WNS +17.0 ps, TNS 0 (func, SS) | sign-off slack |
-| Hold | met at FF, 10 ps uncertainty | +24.0 ps func, +18.8 ps shift (FF); +50.4 ps func (SS) | +23.7 ps func, +19.9 ps shift (FF); +47.7 ps func (SS) | +23.7 ps func, +23.2 ps shift (FF); +48.6 ps func (SS) | +18.7 ps func and shift (FF); +47.7 ps func (SS) | sign-off slack |
-| APB clock | 100 MHz, asynchronous to clk | met; 784 crossings, all listed and checked | met; 776 crossings, all listed and checked | met; 776 crossings, all listed and checked | met; 821 crossings, all listed and checked | sign-off slack, crossings |
-| Port budgets | s_axis 400 ps, m_axis 450 ps, APB 5 ns, shift 5 ns | applied from the mean clock arrival; port skew 13.7 ps | the same; port skew 13.1 ps | the same; port skew 17.2 ps | the same; port skew 13.1 ps | sign-off sdc, clocks |
-| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off slack |
-| Full scan, clock gating | every flop scanned, clock gates throughout | 9,500 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | 10,068 flops in 8 chains (chain 4 1,426, chain 7 291); shift through every chain passes | scan shift simulation, floorplan and scan check |
-| Outline | 1.6:1, long west to east, 54% at freeze; kpn_c5_1g05 in kpn_c5's outline | core 226.26 x 140.40 um, die 33,370 um2 (goal at most 33,370); 54.2% at the start | core 229.23 x 142.56 um, die 34,304 um2 (goal at most 34,304); 54.3% at the start | kpn_c5's core and die, 34,304 um2 (goal at most 34,304); 55.0% at the start | kpn_c5's die kept (frozen outline, pins, placement, clock tree, M8 and M9); 276 cells added (goal at most 440), 22 removed, 0 moved | floorplan check, sign-off goals |
-| Layers | signals to M7, M8 and M9 for power | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7 | sign-off routing, floorplan check |
-| Static IR drop | within 2.5% per rail | 1.00% (6.33 mV), estimate | 0.66% (4.16 mV), estimate | 0.70% (4.41 mV), estimate | 0.66% (4.16 mV), estimate | sign-off ir |
-| Vt mix | SLVT at most 25% of cells | SLVT 9.5%, LVT 18.4%, RVT 72.1% | SLVT 9.9%, LVT 19.1%, RVT 71.0% | SLVT 11.5%, LVT 20.3%, RVT 68.2% | SLVT 9.9% | Vt mix check |
-| Throughput | 20/C cycles per pixel at an accepted C (4 to 6) | 5,120 cycles per tile, 20.0; 200 Mpix/s (4K24) | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | 4,096 cycles per tile, 20.0; 263.2 Mpix/s | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | bench workload, sign-off goals |
-| Whole-tile 4K30 frame | kpn_c5_1g05: share at most 1.0 | not a target | 1.0027, not met (finding G1) | 0.9526 | 1.0027, not met (finding G1) | sign-off goals |
-| Constant output start | the same for all tiles and gains | 1,578 cycles after the last input beat, spread 0 | 1,576 cycles, spread 0 | 1,576 cycles, spread 0 | 1,576 cycles, spread 0; STATUS.START_SLIP set exactly for tiles that start later | bench paced, sign-off goals |
-| Logit to output | at most 22 cycles | 21 (20 to the kernel-apply register, 1 in the output stage) | 21 | 21 (19.95 ns) | 21 | softmax unit bench |
-| Backpressure | no beat lost or repeated, bit-exact | passes on two random seeds and a downstream that waits for tvalid | the same | the same | the same | bench backpressure, lazy_ready |
-| Stall path | one cycle, no multicycle exception | worst setup from the ready flop +144.6 ps (s_axis_tready), +199.5 ps to clock-gate enables, +336.7 ps to SRAM enables (SS); no exception, whole or in part | +203.7 ps, +261.0 ps, +324.9 ps; no exception | +237.4 ps (s_axis_tready), +188.1 ps (clock-gate enables), +311.4 ps (SRAM enables); no exception | no exception on a path from the ready flop; the slip detector reads no stall | stall report, sign-off slack |
-| Hand-off netlist | equal to the RTL | final netlist proved at all 1,318 compare points | all 1,327 compare points proved | all 1,327 compare points proved | all 1,327 compare points proved against the patched RTL; equal to the reference netlist at all 10,068 registers | final-netlist equivalence |
-| Size | about 50,000 cells (estimate); five columns at most 126,000 | 55,614 cells after synthesis | 58,509 cells after synthesis | 61,844 cells after synthesis | 59,834 cells after synthesis of the patched RTL | sign-off size |
-| Power | no target | 31.3 mW on the workload, 23.2 mW of it in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | 33.3 mW, 24.0 mW in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | sign-off power |
-| Clock tree | budgets of the specification | clk insertion 216 to 246 ps, skew 30 ps (SS); 126 to 145 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 239 to 267 ps, 28 ps (SS); 136 to 153 ps, 17 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | clock report |
+| Target | Specification | kpn (4 columns) | kpn_c5 (5 columns) | kpn_c5_1g05 (5 columns, 0.95 ns) | kpn_c5_eco1 (ECO on kpn_c5) | kpn_c5_lp (recovery of kpn_c5_eco1) | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock | 1.0 GHz (kpn_c5_1g05: 0.95 ns) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +12.8 ps, TNS 0 (func, SS) | setup WNS +17.0 ps, TNS 0 (func, SS) | setup WNS +11.3 ps, TNS 0 (func, SS) | setup WNS +17.0 ps, TNS 0 (func, SS) | setup WNS +5.1 ps, TNS 0 (func, SS) | sign-off slack |
+| Hold | met at FF, 10 ps uncertainty | +24.0 ps func, +18.8 ps shift (FF); +50.4 ps func (SS) | +23.7 ps func, +19.9 ps shift (FF); +47.7 ps func (SS) | +23.7 ps func, +23.2 ps shift (FF); +48.6 ps func (SS) | +18.7 ps func and shift (FF); +47.7 ps func (SS) | +18.7 ps func and shift (FF); +50.2 ps func (SS) | sign-off slack |
+| APB clock | 100 MHz, asynchronous to clk | met; 784 crossings, all listed and checked | met; 776 crossings, all listed and checked | met; 776 crossings, all listed and checked | met; 821 crossings, all listed and checked | met; 821 crossings, all listed and checked | sign-off slack, crossings |
+| Port budgets | s_axis 400 ps, m_axis 450 ps, APB 5 ns, shift 5 ns | applied from the mean clock arrival; port skew 13.7 ps | the same; port skew 13.1 ps | the same; port skew 17.2 ps | the same; port skew 13.1 ps | the same; port skew 13.1 ps | sign-off sdc, clocks |
+| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off slack |
+| Full scan, clock gating | every flop scanned, clock gates throughout | 9,500 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | 10,068 flops in 8 chains (chain 4 1,426, chain 7 291); shift through every chain passes | kpn_c5_eco1's chains; shift through every chain passes | scan shift simulation, floorplan and scan check |
+| Outline | 1.6:1, long west to east, 54% at freeze; kpn_c5_1g05 in kpn_c5's outline | core 226.26 x 140.40 um, die 33,370 um2 (goal at most 33,370); 54.2% at the start | core 229.23 x 142.56 um, die 34,304 um2 (goal at most 34,304); 54.3% at the start | kpn_c5's core and die, 34,304 um2 (goal at most 34,304); 55.0% at the start | kpn_c5's die kept (frozen outline, pins, placement, clock tree, M8 and M9); 276 cells added (goal at most 440), 22 removed, 0 moved | kpn_c5_eco1's die kept (frozen ports, pins, outline, placement, clock tree, logic, M8 and M9); 12,550 cells resized, 0 moved, added or removed | floorplan check, sign-off goals |
+| Layers | signals to M7, M8 and M9 for power | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7, kpn_c5_eco1's wires | sign-off routing, floorplan check |
+| Static IR drop | within 2.5% per rail | 1.00% (6.33 mV), estimate | 0.66% (4.16 mV), estimate | 0.70% (4.41 mV), estimate | 0.66% (4.16 mV), estimate | 0.66% (4.16 mV), estimate | sign-off ir |
+| Vt mix | SLVT at most 25% of cells | SLVT 9.5%, LVT 18.4%, RVT 72.1% | SLVT 9.9%, LVT 19.1%, RVT 71.0% | SLVT 11.5%, LVT 20.3%, RVT 68.2% | SLVT 9.9% | SLVT 3.5%, LVT 12.2%, RVT 84.4% | Vt mix check |
+| Throughput | 20/C cycles per pixel at an accepted C (4 to 6) | 5,120 cycles per tile, 20.0; 200 Mpix/s (4K24) | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | 4,096 cycles per tile, 20.0; 263.2 Mpix/s | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | bench workload, sign-off goals |
+| Whole-tile 4K30 frame | kpn_c5_1g05: share at most 1.0 | not a target | 1.0027, not met (finding G1) | 0.9526 | 1.0027, not met (finding G1) | 1.0027, not met (finding G1) | sign-off goals |
+| Constant output start | the same for all tiles and gains | 1,578 cycles after the last input beat, spread 0 | 1,576 cycles, spread 0 | 1,576 cycles, spread 0 | 1,576 cycles, spread 0; STATUS.START_SLIP set exactly for tiles that start later | 1,576 cycles, spread 0; STATUS.START_SLIP as kpn_c5_eco1 | bench paced, sign-off goals |
+| Logit to output | at most 22 cycles | 21 (20 to the kernel-apply register, 1 in the output stage) | 21 | 21 (19.95 ns) | 21 | 21 | softmax unit bench |
+| Backpressure | no beat lost or repeated, bit-exact | passes on two random seeds and a downstream that waits for tvalid | the same | the same | the same | the same | bench backpressure, lazy_ready |
+| Stall path | one cycle, no multicycle exception | worst setup from the ready flop +144.6 ps (s_axis_tready), +199.5 ps to clock-gate enables, +336.7 ps to SRAM enables (SS); no exception, whole or in part | +203.7 ps, +261.0 ps, +324.9 ps; no exception | +237.4 ps (s_axis_tready), +188.1 ps (clock-gate enables), +311.4 ps (SRAM enables); no exception | no exception on a path from the ready flop; the slip detector reads no stall | worst setup from the ready flop +79.9 ps (pipeline hold), +109.8 ps to clock-gate enables, +249.9 ps to SRAM enables (SS); no exception | stall report, sign-off slack |
+| Hand-off netlist | equal to the RTL | final netlist proved at all 1,318 compare points | all 1,327 compare points proved | all 1,327 compare points proved | all 1,327 compare points proved against the patched RTL; equal to the reference netlist at all 10,068 registers | all 1,327 compare points proved against the patched RTL; equal to kpn_c5_eco1's reference netlist at all 10,068 registers | final-netlist equivalence |
+| Size | about 50,000 cells (estimate); five columns at most 126,000 | 55,614 cells after synthesis | 58,509 cells after synthesis | 61,844 cells after synthesis | 59,834 cells after synthesis of the patched RTL | 59,834 cells after synthesis (kpn_c5_eco1's netlist) | sign-off size |
+| Power | no target | 31.3 mW on the workload, 23.2 mW of it in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | 33.3 mW, 24.0 mW in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | 31.6 mW (goal at most 31.8), 23.2 mW in the macros, estimate | sign-off power |
+| Leakage | kpn_c5_lp: at most 1.05 mW at SS on the workload | not a target | not a target | not a target | 1.347 mW, estimate | 1.039 mW, estimate | sign-off power |
+| Clock tree | budgets of the specification | clk insertion 216 to 246 ps, skew 30 ps (SS); 126 to 145 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 239 to 267 ps, 28 ps (SS); 136 to 153 ps, 17 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | clock report |
 
 The three grades and the ECO level are signed off: the release 1.3 run ended
 with SIGNOFF PASS at each of the four levels, with the lock compared, the
@@ -71,6 +76,14 @@ summary step exited with 1, because the released Makefile wrote each level's
 whole output where the summary looked for the word passed; the results above
 come from each level's report and own checks (`runs/20_release_1_3.rst`), and
 commit 6314096 fixed the summary.
+
+kpn_c5_lp passed the sign-off in its record run (SIGNOFF PASS, 30 checks,
+16 of 16 planted faults caught) with every own check of the project, on a
+layout whose steps were made by running the recovery's rounds by hand with
+the make rule's arguments (run records 21 and 22). It is not released: the
+release 1.4 run, which rebuilds all five levels from a clean clone, checks
+the released levels' DEFs and GDS byte for byte and judges kpn_c5_lp's
+recorded figures, has not been made.
 
 Coverage is 100% of lines and 98.9% of branches at both widths. The mutation
 check caught 30 of 30 mutants at kpn and 29 of 30 at both five-column levels,
@@ -135,6 +148,20 @@ kpn_c5's route, the ECO, its early sign-off and the proof of its final
 netlist; a clean clone with an empty HOME took 19.0 minutes with another
 sign-off run sharing the machine.
 
+The leakage recovery kpn_c5_lp changes no released file either (specification
+section 19, design review section 7). A script in `eco/kpn_c5_lp/` steps
+logic cells of kpn_c5_eco1's final database, which make rebuilds, to a higher
+Vt in rounds, each timed in four sessions (SS and FF, func and shift) on the
+sign-off's extraction and cleared of every step that breaks the 5 ps floor or
+a transition or capacitance limit with scan released; then the fill is placed
+again. Its sign-off configuration holds the layout to kpn_c5_eco1's under
+`[frozen]`, logic included. CI runs its lock and design checks and its early
+sign-off on the ECO level's final database. The recovery's rounds take about
+40 minutes at 8 threads (run record 21), so its own layout and sign-off run
+in `make signoff` alone. With the level added, CI on a clean clone of commit
+b68796c with an empty HOME took 22.6 minutes while the recovery's rounds
+shared the machine.
+
 ## Releases
 
 | Release | Commit | Run record | Change |
@@ -149,7 +176,7 @@ Since 1.0, three weaknesses listed then no longer hold: the standalone SDCs
 are exact at every corner, the stall report agrees with the sign-off and
 catches an exception on part of the stall tree, and the hand-off netlist has
 a full proof. The datasheet in `doc/release.rst` gives the signed-off figures
-of the three grades, the hand-off views and what stays open, and
+of the grades and levels, the hand-off views and what stays open, and
 `doc/integration.rst` describes each view and its limits, with section 9 for
 the five-column grade and section 10 for the speed grade.
 
@@ -159,7 +186,7 @@ the five-column grade and section 10 for the speed grade.
 - `doc/interface.rst`: everything seen at the ports and registers
 - `doc/integration.rst`: notes for the ISP integration team
 - `doc/design_review.rst`: the review findings and the test that covers each
-- `doc/release.rst`: the release datasheet of the three grades
+- `doc/release.rst`: the release datasheet of the grades, the ECO level and the recovery level
 - `runs/`: the table of layout runs and a record of each run that decided something
 
 ## Building and testing
@@ -168,28 +195,36 @@ The test command, which CI runs, is
 
     make ci
 
-It runs, for kpn, kpn_c5 and kpn_c5_1g05 side by side with five threads
-each, the function checks of sign-off (lock, design, bench, mutants,
-coverage), the four-state reset simulation, the flow through detailed
-placement, the floorplan and scan check, the early sign-off on the placed DEF
-and the equivalence proof of the placed netlist against the RTL, and then the
-unit benches at both widths.
+It runs the five levels side by side with four threads each. For kpn, kpn_c5
+and kpn_c5_1g05 it runs the function checks of sign-off (lock, design, bench,
+mutants, coverage), the four-state reset simulation, the flow through
+detailed placement, the floorplan and scan check, the early sign-off on the
+placed DEF and the equivalence proof of the placed netlist against the RTL.
+At kpn_c5_eco1 it
+runs the patch step, the function checks on the patched RTL and the proof of
+the reference netlist, and at kpn_c5_lp the lock and design checks. It then
+builds kpn_c5's route and the ECO, runs the ECO's early sign-off, the proof
+of its final netlist and kpn_c5_lp's early sign-off on that same database,
+and ends with the unit benches at both widths.
 
-`make signoff` rebuilds the three levels from a clean checkout to GDS,
+`make signoff` rebuilds the five levels from a clean checkout to GDS,
 including the ECO stage on the routed database (scan-enable limits and
 shift-mode hold), the final timing on the sign-off's extraction
 (`build/LEVEL/reports/final_timing.txt`) and the hand-off views under
 `build/LEVEL/views` (GDS,
 LEF, Liberty and SPEF for SS, TT and FF, the routed netlist and a standalone
-SDC for each mode and corner). For each level it runs the whole sign-off and
-then the project's own checks: floorplan and scan, the proof of the final
-netlist, Vt mix, the clock report, the stall report, scan shift through every
-chain and the four-state reset simulation; then the unit benches with the
-logit-to-output latency. `make signoff LEVELS=kpn` takes one level, and
-`SIGNOFF_ARGS=--release` applies the release bars. `make views-readback
-LEVEL=...` reads a level's views back once, and `make path-classes LEVEL=...`
-gives the worst slack of each path class of its final layout. The vectors in `tests/cases` are
-committed with their generators in `model/`.
+SDC for each mode and corner). kpn_c5_eco1 is built on kpn_c5's final
+database and kpn_c5_lp on kpn_c5_eco1's. For each level it runs the whole
+sign-off and then the project's own checks: floorplan and scan, the proof of
+the final netlist, Vt mix, the clock report, the stall report, scan shift
+through every chain, the four-state reset simulation and, at kpn_c5_lp, the
+recovery report; then the unit benches with the logit-to-output latency.
+`make signoff LEVELS=kpn` takes one level, `SIGNOFF_JOBS=2` runs two levels
+side by side, and `SIGNOFF_ARGS=--release` applies the release bars. `make
+views-readback LEVEL=...` reads a level's views back once, and `make
+path-classes LEVEL=...` gives the worst slack of each path class of its final
+layout. The vectors in `tests/cases` are committed with their generators in
+`model/`.
 
 `build/` is meant to be a link to a scratch folder. Every stage is redone when
 the content of its inputs changes.
@@ -217,4 +252,5 @@ OpenROAD flow scripts installation (`$FLOW_HOME/platforms/asap7`).
 | `tools/` | tool-specific scripts and make include |
 | `scripts/` | the project's own layout checks |
 | `signoff/` | sign-off configuration of each level and their locked limits |
-| `designs/` | the design descriptions of the five-column grade and of its speed grade |
+| `designs/` | the design descriptions of the five-column grade, its speed grade and its ECO level |
+| `eco/` | the ECO level's patches and scripts, and the leakage recovery's scripts |
