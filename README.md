@@ -159,8 +159,8 @@ again. Its sign-off configuration holds the layout to kpn_c5_eco1's under
 sign-off on the ECO level's final database. The recovery's rounds take about
 40 minutes at 8 threads (run record 21), so its own layout and sign-off run
 in `make signoff` alone. With the level added, CI on a clean clone of commit
-b68796c with an empty HOME took 22.6 minutes while the recovery's rounds
-shared the machine.
+59bdbf0 with an empty HOME took 16.5 minutes, most of it with the machine to
+itself.
 
 ## Releases
 
