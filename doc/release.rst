@@ -220,8 +220,9 @@ The release has no pending item: no check of the sign-off or of the project's
 own was waived, and no target was relaxed. The recovery level kpn_c5_lp is
 given in section 3.2 from its record run and is not part of a release yet.
 Its layout was built from steps made by running the recovery's rounds by
-hand, and no run has rebuilt it from an empty folder or judged its recorded
-figures. The following stay open as
+hand. The make rule from an empty folder gave the same steps byte for byte
+(run record 21), but no run has rebuilt the whole level from an empty folder
+or judged its recorded figures. The following stay open as
 estimates, limits of the checks or known weaknesses.
 
 Estimates:

@@ -106,6 +106,8 @@ kpn_c5_lp_layout.png. The SLVT cells left sit in the reciprocal's array
 The steps of attempt D were made by running the rounds' script by hand in
 the level's build folder with the make rule's arguments, and then continued
 once from its saved timing after the factor rule was added, so that rounds 1
-to 4 were replayed from their timing files. The make rule gives the same
-steps from an empty folder, since each round's timing depends only on its
-step list; that was not run again before the record run.
+to 4 were replayed from their timing files. After the record run, the make
+rule was run from an empty folder at commit fe097eb (``make LEVEL=kpn_c5_lp
+BUILD=build/lp_repro build/lp_repro/lp_steps.txt``): its step list equals
+the one of attempt D byte for byte (md5 5af11082...), and its rounds took
+2,598 s at 8 threads.

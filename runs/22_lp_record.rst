@@ -99,6 +99,8 @@ byte.
 =========
 
 The rounds' steps were made by hand with the make rule's arguments (run
-record 21), so no build of the level from an empty folder has been run yet,
-and the record check has not judged these figures. Both fall to the release
-1.4 run of all five levels, which has not been made.
+record 21). A later run of the make rule from an empty folder gave the same
+step list byte for byte, but the final stage, views and sign-off have not
+been rebuilt from it, and the record check has not judged these figures.
+Both fall to the release 1.4 run of all five levels, which has not been
+made.

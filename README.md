@@ -156,9 +156,9 @@ sign-off's extraction and cleared of every step that breaks the 5 ps floor or
 a transition or capacitance limit with scan released; then the fill is placed
 again. Its sign-off configuration holds the layout to kpn_c5_eco1's under
 `[frozen]`, logic included. CI runs its lock and design checks and its early
-sign-off on the ECO level's final database. The recovery's rounds take about
-40 minutes at 8 threads (run record 21), so its own layout and sign-off run
-in `make signoff` alone. With the level added, CI on a clean clone of commit
+sign-off on the ECO level's final database. The recovery's rounds take 43
+minutes at 8 threads (run record 21), so its own layout and sign-off run in
+`make signoff` alone. With the level added, CI on a clean clone of commit
 59bdbf0 with an empty HOME took 16.5 minutes, most of it with the machine to
 itself.
 
