@@ -385,6 +385,12 @@ views-readback:
 	python3 scripts/views_readback.py --views $(VIEWS_DIR) --out $(BUILD)/readback \
 	    --platform $(PLATFORM_DIR) --jobs $(THREADS)
 
+# Digests of every level's final DEF and GDS, to compare rebuilds: the md5 of
+# the DEF, and that of the GDS with the writer's date stamps set to zero
+.PHONY: digests
+digests:
+	python3 scripts/gds_digest.py $(addprefix build/,$(LEVELS))
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
