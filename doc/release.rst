@@ -250,7 +250,7 @@ Limits of the checks, as the sign-off command reported them:
   levels one survived (rtl/kpn_requant.sv line 90 in the fifth column's upper
   requantizer), which the top-level bench cannot see and the requantizer unit
   bench catches (run record 11). At kpn_c5_eco1, whose added module changes
-  the draw, a second survived: the reset of u_apply.product_last_q Moved, added, removed      n/a                       0, 0, 0                   sign-off frozen
+  the draw, a second survived: the reset of u_apply.product_last_q
   (rtl/kpn_kernel_apply.sv line 73). That register reloads the reset tap_last
   flag at every edge of a reset of the minimum length, so no legal stimulus
   shows the mutant, and no test was added for it.
