@@ -887,7 +887,9 @@ threshold voltage where their paths and pins allow, by the leakage recovery
 of the Basilisk-KPN block specification, section 19. Its views are built by
 ``make signoff`` under ``build/kpn_c5_lp/views`` with the same file names,
 and its top module is also named kpn_top. The figures come from its record
-run, run record "22 Record run of kpn_c5_lp", in which the sign-off passed.
+run, run record "22 Record run of kpn_c5_lp", in which the sign-off passed,
+and the release 1.4 run judged them on a layout rebuilt byte for byte (run
+record "23 Release 1.4").
 
 12.1 What is identical to kpn_c5_eco1
 -------------------------------------

@@ -9,10 +9,12 @@ delivers 4K30 at the same 1.0 GHz clock. The speed grade, kpn_c5_1g05, is the
 five-column block at 1.053 GHz (0.95 ns) in kpn_c5's outline, which takes a
 4K30 frame sent as whole tiles. The ECO level kpn_c5_eco1 is kpn_c5 with a
 sticky status bit that reports a late output start, added by a functional ECO
-on kpn_c5's routed database. Release 1.3 is commit 1b3ecda, judged by the
-release run of run record "20 Release 1.3", which ended with SIGNOFF PASS at
-the four levels and every check of the project's own passing on the same
-builds.
+on kpn_c5's routed database. The leakage-recovery level kpn_c5_lp is
+kpn_c5_eco1 with 12,550 logic cells stepped to a higher threshold voltage on
+its routed database. Release 1.4 is commit bb08649, judged by the release run
+of run record "23 Release 1.4", which ended with SIGNOFF PASS at the five
+levels, every check of the project's own passing on the same builds, and
+make signoff exiting 0.
 
 1 Releases
 ==========
@@ -38,11 +40,19 @@ Release  Commit   Run record             Change
                                          CTRL.SLIP_IRQ_EN, ID 0x4B504E02) on kpn_c5's
                                          routed database, beside the three grades, whose
                                          final DEFs are unchanged
+1.4      bb08649  23 Release 1.4         the leakage-recovery level kpn_c5_lp on
+                                         kpn_c5_eco1's routed database (leakage 1.039 mW
+                                         against 1.347 mW), beside the four levels, whose
+                                         final DEFs and GDS are unchanged; the ECO bench's
+                                         rst_n sweep and exact START_SLIP bound
 =======  =======  =====================  ==================================================
 
 The layout of kpn has not changed since release 1.0, nor that of kpn_c5 since
-release 1.1. Their final DEFs in the later release runs equal the first ones
-byte for byte.
+release 1.1, that of kpn_c5_1g05 since release 1.2 or that of kpn_c5_eco1
+since release 1.3. Their final DEFs in the later release runs equal the first
+ones byte for byte, and in the release 1.4 run their GDS files, with the
+writer's date stamps left out, equal those streamed from the same DEFs
+before (run record 23).
 
 2 Configuration
 ===============
@@ -86,7 +96,8 @@ at least 4,096 cycles after the previous one (specification, section 17.2).
 The kpn figures below come from the release 1.0.1 run, the kpn_c5 figures
 from the grade's record run (run record 12) and the kpn_c5_1g05 figures from
 its record run (run record 16). The release 1.2 run rebuilt the three layouts
-and judged them (run record 17). Setup is judged at SS with 30 ps of
+and judged them (run record 17), and the release 1.4 run judged them again
+(run record 23). Setup is judged at SS with 30 ps of
 uncertainty and 5% derates, hold at FF and SS with 10 ps. Figures that rest
 on the SRAMs' typical-only views are estimates.
 
@@ -161,8 +172,9 @@ Mutants                    29 of 30, 20 of 20        28 of 30, 20 of 20        s
 3.2 Leakage-recovered level
 ---------------------------
 
-The figures of kpn_c5_lp come from its record run (run record 22) and are
-given below beside kpn_c5_eco1's. The level is kpn_c5_eco1 with 12,550 logic
+The figures of kpn_c5_lp come from its record run (run record 22), which the
+release 1.4 run judged on a layout rebuilt byte for byte (run record 23), and
+are given below beside kpn_c5_eco1's. The level is kpn_c5_eco1 with 12,550 logic
 cells stepped to a higher Vt (integration notes, section 12). Power and
 leakage rest on the SRAMs' typical views and are estimates.
 
@@ -190,8 +202,8 @@ Planted faults             12 of 12                  16 of 16                  s
 ================
 
 ``make signoff`` builds every view below from a clean checkout, under
-``build/kpn/views``, ``build/kpn_c5/views``, ``build/kpn_c5_1g05/views`` and
-``build/kpn_c5_eco1/views``,
+``build/kpn/views``, ``build/kpn_c5/views``, ``build/kpn_c5_1g05/views``,
+``build/kpn_c5_eco1/views`` and ``build/kpn_c5_lp/views``,
 with the same file names for every grade. The Basilisk-KPN integration notes
 describe each view and its limits, and sections 9 and 10 of the notes give
 the five-column grades' own figures.
@@ -217,12 +229,7 @@ at every corner, mode and check.
 =================
 
 The release has no pending item: no check of the sign-off or of the project's
-own was waived, and no target was relaxed. The recovery level kpn_c5_lp is
-given in section 3.2 from its record run and is not part of a release yet.
-Its layout was built from steps made by running the recovery's rounds by
-hand. The make rule from an empty folder gave the same steps byte for byte
-(run record 21), but no run has rebuilt the whole level from an empty folder
-or judged its recorded figures. The following stay open as
+own was waived, and no target was relaxed. The following stay open as
 estimates, limits of the checks or known weaknesses.
 
 Estimates:

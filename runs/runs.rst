@@ -44,6 +44,11 @@ Run   Level        Record                      Stage         WNS (ps)   TNS (ps)
 20    kpn_c5_eco1  20_release_1_3.rst          sign-off      +17.0      0         +18.7      n/a         0           19,932
 21    kpn_c5_lp    21_lp_layout.rst            GDS           +5.1       0         +18.7      n/a         n/a         19,932
 22    kpn_c5_lp    22_lp_record.rst            sign-off      +5.1       0         +18.7      n/a         0           19,932
+23    kpn          23_release_1_4.rst          sign-off      +12.8      0         +18.8      8           0           19,177
+23    kpn_c5       23_release_1_4.rst          sign-off      +17.0      0         +19.9      4           0           19,799
+23    kpn_c5_1g05  23_release_1_4.rst          sign-off      +11.3      0         +23.2      2           0           20,065
+23    kpn_c5_eco1  23_release_1_4.rst          sign-off      +17.0      0         +18.7      n/a         0           19,932
+23    kpn_c5_lp    23_release_1_4.rst          sign-off      +5.1       0         +18.7      n/a         0           19,932
 ====  ===========  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
 
 Runs 01 to 03 had the five-column RTL and runs 04 to 10 the four-column
@@ -71,4 +76,6 @@ n/a were not recorded for that run. The ECO level routes only its changed
 nets incrementally on kpn_c5's routed database, so it has no overflow figure
 of its own. The recovery level kpn_c5_lp keeps every wire of kpn_c5_eco1,
 so it has no overflow figure and run 21 no router's check; its run 21
-figures are the flow's final timing on the sign-off's extraction.
+figures are the flow's final timing on the sign-off's extraction. Run 23 is
+the release 1.4 run of the five levels from a clean clone, which rebuilt
+kpn_c5_lp's recovery from an empty folder.

@@ -38,8 +38,10 @@ those of commit 1b3ecda (`runs/19_eco_record.rst`), and the release 1.3 run of `
 SIGNOFF_ARGS=--release` on commit 1b3ecda rebuilt the four layouts and judged
 the four levels (`runs/20_release_1_3.rst`). The kpn_c5_lp figures come
 from its record run in the working copy of commit 59bdbf0
-(`runs/22_lp_record.rst`), on the layout of run record 21; no release run has
-judged that level yet.
+(`runs/22_lp_record.rst`), on the layout of run record 21. The release 1.4
+run of `make signoff SIGNOFF_ARGS=--release` on commit bb08649 rebuilt the
+five layouts, each final DEF byte for byte as released or recorded, and
+judged the five levels (`runs/23_release_1_4.rst`).
 Setup is at SS with 30 ps of uncertainty and 5% derates, hold at FF and SS
 with 10 ps. Figures that rest on the SRAMs' typical-only timing and power
 views are estimates.
@@ -68,22 +70,15 @@ views are estimates.
 | Leakage | kpn_c5_lp: at most 1.05 mW at SS on the workload | not a target | not a target | not a target | 1.347 mW, estimate | 1.039 mW, estimate | sign-off power |
 | Clock tree | budgets of the specification | clk insertion 216 to 246 ps, skew 30 ps (SS); 126 to 145 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 239 to 267 ps, 28 ps (SS); 136 to 153 ps, 17 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | clock report |
 
-The three grades and the ECO level are signed off: the release 1.3 run ended
-with SIGNOFF PASS at each of the four levels, with the lock compared, the
-record check judged and every planted fault caught, and every check of the
-project's own and the unit benches passed on the same builds. The run's own
-summary step exited with 1, because the released Makefile wrote each level's
-whole output where the summary looked for the word passed; the results above
-come from each level's report and own checks (`runs/20_release_1_3.rst`), and
-commit 6314096 fixed the summary.
-
-kpn_c5_lp passed the sign-off in its record run (SIGNOFF PASS, 30 checks,
-16 of 16 planted faults caught) with every own check of the project, on a
-layout whose steps were made by running the recovery's rounds by hand with
-the make rule's arguments (run records 21 and 22). It is not released: the
-release 1.4 run, which rebuilds all five levels from a clean clone, checks
-the released levels' DEFs and GDS byte for byte and judges kpn_c5_lp's
-recorded figures, has not been made.
+The three grades, the ECO level and the recovery level are signed off: the
+release 1.4 run ended with SIGNOFF PASS at each of the five levels, with the
+lock compared, the record check judged and every planted fault caught, every
+check of the project's own and the unit benches passed on the same builds,
+and `make signoff` exited 0 (`runs/23_release_1_4.rst`). That run rebuilt
+kpn_c5_lp from an empty folder, its recovery rounds included, and gave the
+step list, final DEF and GDS of its record run. The GDS files of the five
+levels are compared by `make digests`, which leaves out the writer's date
+stamps.
 
 Coverage is 100% of lines and 98.9% of branches at both widths. The mutation
 check caught 30 of 30 mutants at kpn and 29 of 30 at both five-column levels,
@@ -171,6 +166,7 @@ itself.
 | 1.1 | 68f0fed | `runs/14_release_1_1.rst` | the five-column grade kpn_c5 for 4K30 beside kpn, whose final DEF is unchanged; scan-enable slew repair in the ECO stage (no change at kpn) |
 | 1.2 | 4e6e4e6 | `runs/17_release_1_2.rst` | the speed grade kpn_c5_1g05 at 0.95 ns for whole-tile 4K30 frames beside kpn and kpn_c5, whose final DEFs are unchanged; the clk period taken from each level's design description; final timing on the sign-off's extraction |
 | 1.3 | 1b3ecda | `runs/20_release_1_3.rst` | the ECO level kpn_c5_eco1: STATUS.START_SLIP, CTRL.SLIP_IRQ_EN and ID 0x4B504E02 added by a functional ECO on kpn_c5's routed database, beside the three grades, whose final DEFs are unchanged |
+| 1.4 | bb08649 | `runs/23_release_1_4.rst` | the leakage-recovery level kpn_c5_lp: 12,550 logic cells of kpn_c5_eco1's routed database stepped to a higher Vt, 1.039 mW of leakage against 1.347 mW, beside the four released levels, whose final DEFs and GDS are unchanged; the ECO bench's rst_n sweep and the exact START_SLIP bound |
 
 Since 1.0, three weaknesses listed then no longer hold: the standalone SDCs
 are exact at every corner, the stall report agrees with the sign-off and
@@ -223,7 +219,9 @@ recovery report; then the unit benches with the logit-to-output latency.
 side by side, and `SIGNOFF_ARGS=--release` applies the release bars. `make
 views-readback LEVEL=...` reads a level's views back once, and `make
 path-classes LEVEL=...` gives the worst slack of each path class of its final
-layout. The vectors in `tests/cases` are committed with their generators in
+layout. `make digests` prints the md5 of each level's final DEF and of its
+GDS with the writer's date stamps set to zero, to compare rebuilds. The
+vectors in `tests/cases` are committed with their generators in
 `model/`.
 
 `build/` is meant to be a link to a scratch folder. Every stage is redone when
