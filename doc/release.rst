@@ -43,8 +43,9 @@ Release  Commit   Run record             Change
 1.4      bb08649  23 Release 1.4         the leakage-recovery level kpn_c5_lp on
                                          kpn_c5_eco1's routed database (leakage 1.039 mW
                                          against 1.347 mW), beside the four levels, whose
-                                         final DEFs and GDS are unchanged; the ECO bench's
-                                         rst_n sweep and exact START_SLIP bound
+                                         final DEFs are unchanged, and their GDS but for
+                                         the writer's date stamps; the ECO bench's rst_n
+                                         sweep and exact START_SLIP bound
 =======  =======  =====================  ==================================================
 
 The layout of kpn has not changed since release 1.0, nor that of kpn_c5 since

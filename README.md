@@ -76,9 +76,11 @@ lock compared, the record check judged and every planted fault caught, every
 check of the project's own and the unit benches passed on the same builds,
 and `make signoff` exited 0 (`runs/23_release_1_4.rst`). That run rebuilt
 kpn_c5_lp from an empty folder, its recovery rounds included, and gave the
-step list, final DEF and GDS of its record run. The GDS files of the five
-levels are compared by `make digests`, which leaves out the writer's date
-stamps.
+step list, final DEF and GDS of its record run. The GDS files were compared
+after the run by the script of `make digests`, which leaves out the writer's
+date stamps; release 1.3's GDS files were not kept, so those of the four
+released levels were compared with GDS streamed from the same DEFs by the
+same script (`runs/23_release_1_4.rst`).
 
 Coverage is 100% of lines and 98.9% of branches at both widths. The mutation
 check caught 30 of 30 mutants at kpn and 29 of 30 at both five-column levels,
@@ -166,7 +168,7 @@ itself.
 | 1.1 | 68f0fed | `runs/14_release_1_1.rst` | the five-column grade kpn_c5 for 4K30 beside kpn, whose final DEF is unchanged; scan-enable slew repair in the ECO stage (no change at kpn) |
 | 1.2 | 4e6e4e6 | `runs/17_release_1_2.rst` | the speed grade kpn_c5_1g05 at 0.95 ns for whole-tile 4K30 frames beside kpn and kpn_c5, whose final DEFs are unchanged; the clk period taken from each level's design description; final timing on the sign-off's extraction |
 | 1.3 | 1b3ecda | `runs/20_release_1_3.rst` | the ECO level kpn_c5_eco1: STATUS.START_SLIP, CTRL.SLIP_IRQ_EN and ID 0x4B504E02 added by a functional ECO on kpn_c5's routed database, beside the three grades, whose final DEFs are unchanged |
-| 1.4 | bb08649 | `runs/23_release_1_4.rst` | the leakage-recovery level kpn_c5_lp: 12,550 logic cells of kpn_c5_eco1's routed database stepped to a higher Vt, 1.039 mW of leakage against 1.347 mW, beside the four released levels, whose final DEFs and GDS are unchanged; the ECO bench's rst_n sweep and the exact START_SLIP bound |
+| 1.4 | bb08649 | `runs/23_release_1_4.rst` | the leakage-recovery level kpn_c5_lp: 12,550 logic cells of kpn_c5_eco1's routed database stepped to a higher Vt, 1.039 mW of leakage against 1.347 mW, beside the four released levels, whose final DEFs are unchanged, and their GDS but for the writer's date stamps; the ECO bench's rst_n sweep and the exact START_SLIP bound |
 
 Since 1.0, three weaknesses listed then no longer hold: the standalone SDCs
 are exact at every corner, the stall report agrees with the sign-off and
