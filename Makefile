@@ -183,7 +183,11 @@ LP_START         := build/$(ECO_LEVEL)/12_final.def
 LP_START_DB      := build/$(ECO_LEVEL)/12_final.odb
 LP_START_NETLIST := build/$(ECO_LEVEL)/12_final.v
 LP_CHAINS        := build/$(ECO_LEVEL)/reports/scan_chains.txt
-LP_THREADS       ?= $(shell echo $$(( $(THREADS) / 4 > 0 ? $(THREADS) / 4 : 1 )))
+LP_SETTINGS      := flow/settings_kpn_c5_lp.tcl
+override LP_THREADS := $(shell sed -n 's/^set lp_timing_threads \([0-9][0-9]*\)$$/\1/p' $(LP_SETTINGS))
+ifeq ($(LP_THREADS),)
+$(error $(LP_SETTINGS) sets no lp_timing_threads)
+endif
 LP_SCRIPTS       := $(LP_DIR)/lp_rounds.py $(LP_DIR)/lp_cells.py $(LP_DIR)/lp_timing.tcl
 
 $(LP_START): FORCE
@@ -197,7 +201,7 @@ $(BUILD)/lp_library.json: $(LP_DIR)/lp_liberty.py
 	mv $@.new $@
 
 $(BUILD)/stamps/lp_rounds: $(LP_START) FORCE
-	$(call stamp,$(LP_START) $(LP_START_NETLIST) $(LP_SCRIPTS) $(LP_DIR)/lp_liberty.py $(SDC_FUNC) $(SDC_SHIFT) $(DESIGN))
+	$(call stamp,$(LP_START) $(LP_START_NETLIST) $(LP_SCRIPTS) $(LP_DIR)/lp_liberty.py $(LP_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(DESIGN))
 
 $(BUILD)/lp_steps.txt: $(BUILD)/stamps/lp_rounds $(BUILD)/lp_library.json
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -208,6 +212,7 @@ $(BUILD)/lp_steps.txt: $(BUILD)/stamps/lp_rounds $(BUILD)/lp_library.json
 	    --platform $(PLATFORM_DIR) --timing-script $(LP_DIR)/lp_timing.tcl --threads $(LP_THREADS) \
 	    --work $(BUILD)/rounds --steps $@ --summary $(BUILD)/reports/lp_rounds.json \
 	    > $(BUILD)/logs/lp_rounds.log 2>&1 || { tail -n 20 $(BUILD)/logs/lp_rounds.log; exit 1; }
+	rm -f $@.partial
 	@echo "lp_rounds $$(( $$(date +%s) - $$(cat $(BUILD)/logs/lp_rounds.start) )) s" >> $(BUILD)/logs/times.txt
 
 $(BUILD)/stamps/lp_final: $(BUILD)/lp_steps.txt FORCE
