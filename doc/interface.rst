@@ -205,7 +205,9 @@ register, ends with pslverr high and has no effect; such reads return 0.
 Offset  Name          Access  Reset         Function
 ======  ============  ======  ============  ===================================
 0x000   ID            RO      0x4B504E01    block identifier and version,
-                                              0x4B504E02 at kpn_c5_eco1
+                                              0x4B504E02 at kpn_c5_eco1,
+                                              kpn_c5_lp and kpn_c5_sp,
+                                              0x4B504E03 at kpn_c5_mo1
 0x004   HWCFG         RO      see 5.2       array size and output beat period
 0x008   CTRL          RW      0x00000000    interrupt enables
 0x00C   STATUS        RW1C    0x00000000    sticky events and busy flags
@@ -232,11 +234,16 @@ HWCFG         7:4    ROWS             RO      number of array rows (8)
 HWCFG         12:8   BEAT_PERIOD      RO      clk cycles between output beats, ceil(25/COLUMNS)
 CTRL          0      FRAME_IRQ_EN     RW      irq follows STATUS.FRAME_ERR
 CTRL          1      CANCEL_IRQ_EN    RW      irq follows STATUS.WM_CANCEL
-CTRL          2      SLIP_IRQ_EN      RW      irq follows STATUS.START_SLIP (kpn_c5_eco1 only)
+CTRL          2      SLIP_IRQ_EN      RW      irq follows STATUS.START_SLIP (kpn_c5_eco1 and
+                                              the levels built on it)
+CTRL          3      WM_IRQ_EN        RW      irq follows STATUS.WM_DONE (kpn_c5_mo1 only)
 STATUS        0      FRAME_ERR        RW1C    an input tile had an early or missing tlast
 STATUS        1      WM_CANCEL        RW1C    a core reset cancelled an accepted weight command
 STATUS        2      START_SLIP       RW1C    a tile's first output beat came later than the
-                                              constant output start (kpn_c5_eco1 only)
+                                              constant output start (kpn_c5_eco1 and the
+                                              levels built on it)
+STATUS        3      WM_DONE          RW1C    WM_BUSY fell: a weight command completed or a
+                                              core reset cancelled it (kpn_c5_mo1 only)
 STATUS        8      WM_BUSY          RO      a weight command is pending
 STATUS        9      CORE_RESET       RO      the core is in reset, as seen from pclk
 TILE_COUNT    15:0   COUNT            RO      output tiles completed since the core reset, wraps
@@ -245,8 +252,10 @@ WM_CMD        31:0   CMD              WO      1 writes WM_WDATA to ADDR, 2 reads
 ============  =====  ===============  ======  ====================================================
 
 WM_CMD reads as 0 without an error. irq is high while (STATUS[1:0] &
-CTRL[1:0]) is not zero, and at kpn_c5_eco1 while (STATUS[2:0] & CTRL[2:0]) is
-not zero. Writing 1 to a sticky
+CTRL[1:0]) is not zero, at kpn_c5_eco1, kpn_c5_lp and kpn_c5_sp while
+(STATUS[2:0] & CTRL[2:0]) is not zero, and at kpn_c5_mo1 while (STATUS[3:0] &
+CTRL[3:0]) is not zero. irq follows a change of STATUS or CTRL at the next
+rising edge of pclk. Writing 1 to a sticky
 STATUS bit clears it, and writing 0 leaves it. A sticky bit that is set and
 cleared in the same cycle stays set.
 
@@ -262,7 +271,18 @@ may be one edge later if the first of these pclk edges samples the crossing
 while it changes. presetn clears the bit and loses a slip that is still
 crossing to pclk. rst_n leaves it as it is, and a slip offered less than 4 pclk
 cycles before rst_n falls may be lost. The other levels have neither START_SLIP
-nor SLIP_IRQ_EN, and read those bits as 0.
+nor SLIP_IRQ_EN, and read those bits as 0. kpn_c5_lp and kpn_c5_sp have the
+function of kpn_c5_eco1.
+
+At kpn_c5_mo1, STATUS.WM_DONE is set at the rising edge of pclk at which
+STATUS.WM_BUSY falls, whether the command completed or a core reset cancelled
+it; STATUS.WM_CANCEL, set at the same edge for a cancel, tells which. presetn
+clears WM_DONE, and a command that presetn drops does not set it, also where
+rst_n falls at the same time or earlier. rst_n leaves WM_DONE as it is. A
+write of 1 that completes at the edge at which WM_DONE is set leaves it set,
+as for the other sticky bits. With CTRL.WM_IRQ_EN set, irq rises at the next
+pclk edge after WM_DONE is set. The other levels have neither WM_DONE nor
+WM_IRQ_EN, and read those bits as 0.
 
 TILE_COUNT counts the output tiles whose last beat has been accepted. Its
 value reaches APB through a handshake and trails the core by up to 8 pclk
@@ -276,7 +296,11 @@ into the command and sets WM_BUSY. The APB transfer completes at once. The
 core carries the command out in the first cycle that is neither stalled by the
 output nor used by a tile's weight read, and WM_BUSY clears a few pclk cycles
 later. For a read, WM_RDATA_HI:WM_RDATA_LO hold the word once WM_BUSY is low.
-Software polls STATUS.WM_BUSY.
+Software polls STATUS.WM_BUSY. At kpn_c5_mo1 it may instead wait for irq with
+CTRL.WM_IRQ_EN set, or poll STATUS.WM_DONE: once WM_DONE is seen, WM_BUSY is
+low and, after a read command that completed, WM_RDATA_HI:WM_RDATA_LO hold the
+word. Software writes 1 to WM_DONE to clear it, before the next command or
+after it has seen the bit.
 
 The outcomes of requests that meet on the weight memory or on the command are
 as follows.

@@ -2145,3 +2145,325 @@ one Vt
 The cells of the worst register to  setup slack
 register path stepped to RVT
 ==================================  ==============================================
+
+20 Spare cells of the recovered grade
+=====================================
+
+20.1 Level
+----------
+
+The released layouts hold no spare cells, so any change after a tape-out of
+their base layers would need a full new set of masks. The level kpn_c5_sp
+adds clusters of spare cells to the routed database of kpn_c5_lp, in its
+fill, so that a small fix can later be made in the metal layers alone. No
+cell of kpn_c5_lp moves, goes or changes, and the function is that of
+kpn_c5_eco1.
+
+==================================  ==============================================
+Item                                Name
+==================================  ==============================================
+Level                               kpn_c5_sp
+Start database                      final database of kpn_c5_lp, rebuilt by make
+                                    from the released inputs, never edited in
+                                    place
+RTL, bench and reference netlist    those of kpn_c5_eco1, unchanged
+Spare-cell scripts                  eco/kpn_c5_sp/
+Build folder                        build/kpn_c5_sp
+Sign-off configuration              signoff/kpn_c5_sp.toml, with the limits and
+                                    goals of kpn_c5_lp, no start cell moved,
+                                    removed or resized and at most 1,300 cells
+                                    added
+==================================  ==============================================
+
+Every target of kpn_c5_lp holds at this level, its leakage and power goals
+(1.05 and 31.8 mW at SS on the workload) included.
+
+20.2 Kinds of change and the cluster mix
+----------------------------------------
+
+The changes that a block of this kind most often needs after tape-out are
+small control fixes: a status or enable bit and its read-back, a qualifier
+added to a condition, a decode term, a sticky bit with its set and clear,
+an inverted polarity, a mux input, and a late path that wants one more
+buffer. Each cluster carries the cells for one such change:
+
+================  =====  ============================================================
+Cell (RVT)        Count  Used for
+================  =====  ============================================================
+SDFHx1            2      a new status or enable bit; the scan flop of the design,
+                         so that a used spare stays in full scan
+NAND2x1           2      decode terms, qualifiers, an AND with an inverter
+NOR2x1            2      decode terms, an OR with an inverter, a set-wins-over-clear
+                         term
+INVx2             2      polarity fixes, inverter pairs for delay
+AOI22x1           1      a two-input mux or a set and hold term in one cell
+OAI22x1           1      the dual of AOI22, a read-back term
+XOR2x1            1      a compare bit, a toggle, a polarity set by a signal
+BUFx4             1      a long or late net
+TIELOx1           1      the tie of the cluster's inputs
+================  =====  ============================================================
+
+That is 12 spare cells and one tie cell, 13 in all. Drives of 1 or 2 keep
+the spares' input loads small for the nets an ECO joins them to, and the
+buffer of drive 4 can drive a net across a cluster pitch. The tie cell is
+part of the cluster and is never used as a spare.
+
+20.3 Grid and distance
+----------------------
+
+Target: no logic cell lies farther than 20 um (Manhattan) from a whole
+cluster, that is, from the farthest cell of some cluster. Distances are
+taken between cell centres.
+
+The cluster sites form a staggered grid over the standard-cell area: rows
+16 um apart, sites 32 um apart along a row, every other row shifted by 16
+um. Every point of the plane then lies within 16 um (Manhattan) of a site,
+which leaves 4 um for the spread of a cluster's 13 cells around its site
+after legalization. A site that falls inside a macro or its halo moves to
+the nearest point of the standard-cell rows. Where a logic cell is still
+farther than 20 um from every whole cluster after legalization, a cluster is
+added at that cell, the farthest first, and the check repeats; the stage
+fails if this does not converge in ten passes. With about 23,600 um2 of
+standard-cell area and 512 um2 per site, the grid gives about 46 clusters,
+and the macro edges and die corners a few more: about 50 clusters and 650
+cells, half the 1,300 that the level's goal allows.
+
+20.4 Ties and outputs
+---------------------
+
+Every spare input is tied low through the cluster's TIELOx1: the inputs of
+the logic spares, and the data, scan-in, scan-enable and clock pins of a
+spare flop that is not stitched into a chain. A tied-low NAND2, NOR2, INV,
+AOI22 and OAI22 drive 1, XOR2 and BUF drive 0, and a flop with a tied clock
+holds whatever it powered up with. Every spare output is left open, but for
+the QN of a chained spare flop, which drives the scan input of the next flop
+of its chain and nothing else. No spare pin connects to a functional net.
+
+20.5 Spare flops, clocks and chains
+-----------------------------------
+
+The clusters nearest the APB unit's control registers, three of them, hold
+pclk flops: each of their spare flops has its clock pin on the nearest leaf
+net of the pclk tree that reaches the pclk port through clock buffers alone,
+with at most four new sinks on a leaf, and is stitched into chain 7 next to
+the chain-7 flop nearest it. Its scan-enable pin joins the scan-enable net of
+that neighbour and its data pin is tied low. A later ECO that uses one of
+these six flops changes only its data pin's net: it gets a pclk register in
+chain 7 with no new clock sink and no chain change.
+
+The other clusters' spare flops are clk flops. In the start database, 11 of
+the 587 clk leaves reach the clk port through buffers alone, with 70 sinks,
+all between x = 113 and 152 um; every other clk register sits behind a
+clock gate that the stall closes. A clk spare flop either sits on an ungated
+clk leaf, at most four on a leaf, each a listed new sink, stitched into a clk
+chain, or has its clock pin tied and stays off the chains. The choice is
+made from a measurement: the start database is timed at SS in func mode with
+four SDFHx1 clock-pin loads and their wire added to each ungated clk leaf,
+and the clk paths whose setup slack lies within 10 ps of the recovery's 5 ps
+floor are compared with the untouched database. Leaves are taken only where
+no such path loses slack below the floor. The measured figures and the
+choice are given in section 20.11.
+
+A clk spare flop with a tied clock is kept out of every chain. A later ECO
+that uses one joins its clock pin to a leaf of its domain, which is a new
+clock sink to be listed, and stitches it into a chain of that clock, which
+changes that chain's length; the chain lengths given in the integration
+notes are then regenerated.
+
+A chained spare flop loads its scan-enable branch. The branch's slew is
+judged with scan_en released from its case analysis, as at kpn_c5_eco1, and
+the stage fails if a branch that takes a spare flop exceeds the slew limit.
+
+20.6 Threshold voltage
+----------------------
+
+Every spare and tie cell is RVT, the lowest-leakage flavour that the block
+uses, following the Vt rule of kpn_c5_lp. An LVT spare is allowed only where
+a measured clk fix needs it; none does at this level. The spares add no
+SLVT cell.
+
+20.7 Stage
+----------
+
+The stage is one script on a copy of kpn_c5_lp's final database:
+
+1. The cluster sites of section 20.3 are computed from the start DEF and the
+   netlist, and the spare cells are created at them.
+2. The fill and decap cells are taken out, the spares are legalized with
+   every start cell locked, and the sites are checked against the distance
+   target.
+3. Ties, the APB spare flops' clocks, scan-enable and chain positions are
+   connected, and the chain file of the level is written.
+4. The nets that the edits touched (tie nets, the pclk leaves that take new
+   sinks, the split chain-7 scan nets) are routed incrementally.
+5. The fill is placed again, and the final database, netlist, parasitics,
+   GDS and every hand-off view of kpn_c5_lp follow, with the standalone SDCs
+   read back.
+
+A hold miss on a split scan hop is fixed with a buffer from the kit,
+counted as an added cell; timing is otherwise not repaired, since no start
+cell may change.
+
+20.8 Spare report
+-----------------
+
+The project's spare report reads the final DEF and netlist. It lists each
+cluster with its site and its cells with their places, and for each unit
+(the first level of the hierarchy) the largest and the 95th-percentile
+distance from the unit's registers to the nearest whole cluster, with the
+delay at SS of a spare NAND2x1 driving a wire of that length into a spare
+NAND2x1. It fails on a spare input that is not on a tie net (at kpn_c5_sp,
+chained flops' scan and clock pins aside), on a spare output that drives any
+net other than the next scan input of its chain, and on a missing or
+doubled cluster cell. At kpn_c5_mo1 it takes the used spares from the ECO
+plan's list and fails where any other spare's connections differ from
+kpn_c5_sp.
+
+20.9 Frozen items
+-----------------
+
+The sign-off compares the final layout with kpn_c5_lp's final database.
+
+========================  ==========================================================
+Item                      What is kept, and what the except entries cover
+========================  ==========================================================
+Ports, pins, pin order    every port, pin shape and pin order on each edge
+Outline                   die and core
+Placement                 no start cell moved or removed (the check counts no fill)
+Clock tree                its cells, places and sinks; the six APB spare flops
+                          are listed as new pclk sinks
+Logic                     every start cell and connection; the split chain-7 hops
+                          are scan wiring, which equivalence also proves
+Layers M8, M9, V7, V8     the power straps and their vias
+========================  ==========================================================
+
+20.10 Spare-cell list
+---------------------
+
+The integration team gets views/spare_cells.txt beside the other hand-off
+views: one line per spare with its cluster, instance, cell, place,
+orientation, clock (pclk leaf net, or tied) and chain position, and one line
+per tie cell. An ECO picks spares from it nearest first, joins their inputs
+to the nets it needs after cutting them off the tie net, and leaves every
+spare it does not use as it is.
+
+20.11 Measurements and choices
+------------------------------
+
+The clk leaf measurement of section 20.5 and the figures of the final layout
+(spare count, distances, timing, leakage and power with the spares) are
+given in the Basilisk-KPN release datasheet and its run records.
+
+21 Metal-only ECO: weight-command completion event
+==================================================
+
+21.1 Level and function
+-----------------------
+
+Weight commands complete after a few pclk cycles, but a command pending
+during output backpressure waits until the stall ends, and software can only
+poll STATUS.WM_BUSY. The level kpn_c5_mo1 adds STATUS.WM_DONE, CTRL.WM_IRQ_EN
+and ID 0x4B504E03 (Basilisk-KPN interface, section 5.2), made from spares of
+kpn_c5_sp and new wiring only.
+
+==================================  ==============================================
+Item                                Name
+==================================  ==============================================
+Level                               kpn_c5_mo1
+Start database                      final database of kpn_c5_sp
+RTL and bench                       kpn_c5_eco1's patched copy with the patches
+                                    of eco/kpn_c5_mo1 applied after its own
+Reference netlist                   the patched RTL synthesized with kpn_c5's
+                                    synthesis script
+Build folder                        build/kpn_c5_mo1
+Sign-off configuration              signoff/kpn_c5_mo1.toml, with the limits and
+                                    goals of kpn_c5_lp and no cell added,
+                                    removed, moved or resized
+==================================  ==============================================
+
+21.2 Function
+-------------
+
+In the APB register file (pclk domain, reset by the APB reset alone):
+
+- wm_done_q is set at the pclk edge at which busy falls, that is when the
+  command crossing completes or is cancelled by the core reset as seen from
+  pclk, and not when the APB reset clears it. A completed write of 1 to
+  STATUS bit 3 clears it, unless it is set at the same edge.
+- ctrl_q gains bit 3, written and read back like bits 0 to 2.
+- irq_q follows |(STATUS[3:0] & CTRL[3:0]).
+- STATUS reads wm_done_q in bit 3, CTRL reads ctrl_q[3] in bit 3, and ID
+  reads 0x4B504E03.
+
+Changed registers: two new ones, u_apb.wm_done_q and u_apb.ctrl_q[3], and
+the next-state logic of u_apb.irq_q, u_apb.prdata_q[0] and u_apb.prdata_q[3].
+eco/kpn_c5_mo1/changed_registers.txt lists them, and the stage checks the
+list against the reference netlist.
+
+21.3 ECO method
+---------------
+
+1. The reference netlist and kpn_c5_sp's final netlist are simulated side by
+   side from equal random register states and inputs. The registers whose
+   next state differs are the changed ones; the stage fails if they are not
+   those of the list.
+2. For each changed register, the reference cone is cut at the nets that have
+   an equal net (by simulation, then by proof) in the start netlist, and at
+   register outputs and ports. What lies between the cuts and the register's
+   data pin is mapped onto the spare kinds (NAND2, NOR2, INV, AOI22, OAI22,
+   XOR2, BUF) and each gate is given the nearest free spare of its kind,
+   nearest first, counted from the register end. A new register takes a free
+   APB spare flop.
+3. The data pins of the changed registers are cut from their old nets, the
+   used spares' inputs are taken off their tie nets and joined to the cut
+   points, and the old cone of a changed register stays in place with its
+   output unread where nothing else reads it.
+4. The changed nets are routed again incrementally. No cell is added,
+   removed, moved or resized, and the fill is not touched. A path that misses
+   timing is fixed by routing, or by a spare buffer or a spare inverter pair.
+5. The stage writes the list of used spares (build/kpn_c5_mo1/reports/
+   used_spares.txt) and the changed-register list of the level.
+
+The final netlist is proved equal to the reference netlist, as at
+kpn_c5_eco1.
+
+21.4 Frozen items
+-----------------
+
+========================  ==========================================================
+Item                      What is kept
+========================  ==========================================================
+Ports, pins, pin order    every port, pin shape and pin order on each edge
+Outline                   die and core
+Base layers               the same cells in the same places, fill too
+Placement                 no cell moved or removed
+Clock tree                its cells, places and sinks, with no except entry: the
+                          new registers are APB spare flops already on pclk leaves
+Layers M8, M9, V7, V8     the power straps and their vias
+========================  ==========================================================
+
+Logic is not kept, since the function changes; equivalence with the patched
+RTL stands for it.
+
+21.5 Changed mask layers
+------------------------
+
+The GDS of kpn_c5_sp and kpn_c5_mo1 are compared layer by layer, shape by
+shape, after both are flattened. The layers whose shapes differ are the masks
+that the ECO changes. Every base layer (wells, diffusion, gate, the cells'
+local interconnect and contacts, V0 and M1) must be identical, or the
+comparison fails. The comparison is seen to fail on a GDS with one cell
+moved.
+
+21.6 Verification
+-----------------
+
+The bench patch of eco/kpn_c5_mo1 tests a write and a read completing (with
+WM_RDATA holding the word once WM_DONE is seen), a cancel by rst_n, a command
+dropped by presetn, rst_n and presetn in either order, a write of 1 in the
+cycle of a set, irq with and without WM_IRQ_EN, and ID with HWCFG unchanged.
+A separate bench checks that the other levels read both new bits as 0.
+Mutants of the new logic run in CI. The sign-off runs the bench on the final
+netlist, proves it against the reference, and judges timing, power and the
+frozen items. Every own check of kpn_c5_lp runs at this level, with the
+spare report and the changed-mask comparison.
