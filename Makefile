@@ -24,11 +24,15 @@ DESIGN_kpn_c5        := designs/kpn_c5.json
 DESIGN_kpn_c5_1g05   := designs/kpn_c5_1g05.json
 DESIGN_kpn_c5_eco1   := designs/kpn_c5_eco1.json
 DESIGN_kpn_c5_lp     := designs/kpn_c5_eco1.json
+DESIGN_kpn_c5_sp     := designs/kpn_c5_eco1.json
+DESIGN_kpn_c5_mo1    := designs/kpn_c5_mo1.json
 SETTINGS_kpn         := flow/settings.tcl
 SETTINGS_kpn_c5      := flow/settings_kpn_c5.tcl
 SETTINGS_kpn_c5_1g05 := flow/settings_kpn_c5_1g05.tcl
 SETTINGS_kpn_c5_eco1 := flow/settings_kpn_c5_eco1.tcl
 SETTINGS_kpn_c5_lp   := flow/settings_kpn_c5_lp.tcl
+SETTINGS_kpn_c5_sp   := flow/settings_kpn_c5_lp.tcl
+SETTINGS_kpn_c5_mo1  := flow/settings_kpn_c5_lp.tcl
 DESIGN               := $(DESIGN_$(LEVEL))
 SETTINGS             := $(SETTINGS_$(LEVEL))
 ifeq ($(DESIGN),)
@@ -51,6 +55,16 @@ ECO_BASE  := kpn_c5
 ECO_DIR   := eco/$(ECO_LEVEL)
 ECO_SRC   := build/$(ECO_LEVEL)/src
 ifeq ($(LEVEL),$(ECO_LEVEL))
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+endif
+
+# The metal-only ECO level's RTL and bench are the ECO level's patched copy
+# with its own patches applied after the ECO level's.
+MO1_LEVEL   := kpn_c5_mo1
+MO1_DIR     := eco/$(MO1_LEVEL)
+MO1_SRC     := build/$(MO1_LEVEL)/src
+MO1_PATCHES := $(sort $(wildcard $(MO1_DIR)/*.patch))
+ifeq ($(LEVEL),$(MO1_LEVEL))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 endif
 
@@ -104,6 +118,27 @@ $(ECO_SRC)/applied: build/$(ECO_LEVEL)/stamps/patch
 	touch $@
 
 $(ECO_SRC)/%: $(ECO_SRC)/applied ;
+
+.PHONY: mo1-src
+mo1-src: $(MO1_SRC)/applied
+
+build/$(MO1_LEVEL)/stamps/patch: FORCE
+	$(call stamp,$(ECO_ORIGINAL) $(ECO_PATCHES) $(MO1_PATCHES))
+
+$(MO1_SRC)/applied: build/$(MO1_LEVEL)/stamps/patch
+	rm -rf $(MO1_SRC)
+	mkdir -p $(MO1_SRC)/rtl $(MO1_SRC)/tb
+	cp $(sort $(wildcard rtl/*.sv)) $(MO1_SRC)/rtl/
+	cp tb/kpn_tb.sv $(MO1_SRC)/tb/
+	for patch in $(ECO_PATCHES) $(MO1_PATCHES); do \
+	    log=$(MO1_SRC)/$$(basename $$(dirname $$patch))_$$(basename $$patch).log; \
+	    patch -d $(MO1_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch > $$log 2>&1 \
+	        && ! grep -qiE "offset|fuzz|failed|reject" $$log \
+	        || { cat $$log; echo "ECO patch $$patch does not apply cleanly"; exit 1; }; \
+	done
+	touch $@
+
+$(MO1_SRC)/%: $(MO1_SRC)/applied ;
 
 # ------------------------------------------------------------------------------
 # Content stamps
