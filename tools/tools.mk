@@ -135,3 +135,15 @@ define run_lp
 	    LP_START_DB=$(abspath $(LP_START_DB)) LP_STEPS=$(abspath $(BUILD)/lp_steps.txt) \
 	    $(LAYPNR) -exit -threads $(THREADS) $(LP_DIR)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1
 endef
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# laypnr places the spare clusters in the recovered database, routes the
+# touched nets and writes the final database.
+define run_sp
+	env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) SETTINGS_FILE=$(abspath $(SETTINGS)) BUILD_DIR=$(abspath $(BUILD)) \
+	    SDC_FILE=$(abspath $(SDC_FUNC)) SDC_SHIFT_FILE=$(abspath $(SDC_SHIFT)) HOOK_DIR=$(HOOK_DIR) THREADS=$(THREADS) \
+	    SP_START_DB=$(abspath $(SP_START_DB)) SP_PLAN=$(abspath $(BUILD)/sp_plan.tcl) \
+	    $(LAYPNR) -exit -threads $(THREADS) $(SP_DIR)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1
+endef
