@@ -144,6 +144,6 @@ endef
 define run_sp
 	env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) SETTINGS_FILE=$(abspath $(SETTINGS)) BUILD_DIR=$(abspath $(BUILD)) \
 	    SDC_FILE=$(abspath $(SDC_FUNC)) SDC_SHIFT_FILE=$(abspath $(SDC_SHIFT)) HOOK_DIR=$(HOOK_DIR) THREADS=$(THREADS) \
-	    SP_START_DB=$(abspath $(SP_START_DB)) SP_PLAN=$(abspath $(BUILD)/sp_plan.tcl) \
+	    SP_START_DB=$(abspath $(SP_START_DB)) SP_PLAN=$(abspath $(BUILD)/sp_plan.tcl) SP_SPARES=$(abspath $(BUILD)/sp_spares.txt) \
 	    $(LAYPNR) -exit -threads $(THREADS) $(SP_DIR)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1
 endef
