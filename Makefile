@@ -68,10 +68,13 @@ ifeq ($(LEVEL),$(MO1_LEVEL))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 endif
 
-# The recovery level takes the ECO level's RTL, bench and reference netlist.
+# The recovery level and the spare-cell level take the ECO level's RTL, bench
+# and reference netlist.
 LP_LEVEL := kpn_c5_lp
 LP_DIR   := eco/$(LP_LEVEL)
-ifeq ($(LEVEL),$(LP_LEVEL))
+SP_LEVEL := kpn_c5_sp
+SP_DIR   := eco/$(SP_LEVEL)
+ifneq ($(filter $(LEVEL),$(LP_LEVEL) $(SP_LEVEL)),)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SYNTH_DIR := build/$(ECO_LEVEL)/synth
 endif
@@ -156,7 +159,7 @@ endef
 # ------------------------------------------------------------------------------
 synth: $(SYNTH_DIR)/kpn_top.v
 
-ifeq ($(LEVEL),$(LP_LEVEL))
+ifneq ($(filter $(LEVEL),$(LP_LEVEL) $(SP_LEVEL)),)
 $(SYNTH_DIR)/kpn_top.v: FORCE
 	$(MAKE) LEVEL=$(ECO_LEVEL) THREADS=$(THREADS) $@
 else
@@ -278,6 +281,51 @@ recovery-report: $(BUILD)/12_final.def $(BUILD)/lp_library.json
 lp-picture: $(BUILD)/12_final.def
 	python3 $(LP_DIR)/vt_picture.py --final $(BUILD)/12_final.def \
 	    --platform $(PLATFORM_DIR) --output runs/$(LEVEL)_layout.png
+
+else ifeq ($(LEVEL),$(SP_LEVEL))
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# The spare clusters go into the fill of the recovered final database, which
+# the recovery's own rules rebuild; its folder is never written.
+SP_START         := build/$(LP_LEVEL)/12_final.def
+SP_START_DB      := build/$(LP_LEVEL)/12_final.odb
+SP_START_NETLIST := build/$(LP_LEVEL)/12_final.v
+SP_CHAINS        := build/$(LP_LEVEL)/reports/scan_chains.txt
+SP_LEFS          := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(SP_START): FORCE
+	$(MAKE) LEVEL=$(LP_LEVEL) THREADS=$(THREADS) $@
+
+$(SP_START_DB) $(SP_START_NETLIST) $(SP_CHAINS): $(SP_START)
+
+$(BUILD)/stamps/sp_plan: $(SP_START) FORCE
+	$(call stamp,$(SP_START) $(SP_START_NETLIST) $(SP_CHAINS) $(SP_DIR)/sp_plan.py $(LP_DIR)/lp_cells.py)
+
+$(BUILD)/sp_plan.tcl: $(BUILD)/stamps/sp_plan
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	python3 $(SP_DIR)/sp_plan.py --def $(SP_START) --netlist $(SP_START_NETLIST) --lefs $(SP_LEFS) \
+	    --start-chains $(SP_CHAINS) --chains $(BUILD)/reports/scan_chains.txt \
+	    --plan $@.new --spares $(BUILD)/sp_spares.txt --summary $(BUILD)/reports/sp_plan.json \
+	    > $(BUILD)/logs/sp_plan.log 2>&1 || { cat $(BUILD)/logs/sp_plan.log; exit 1; }
+	mv $@.new $@
+	cat $(BUILD)/logs/sp_plan.log
+
+$(BUILD)/stamps/sp_insert: $(BUILD)/sp_plan.tcl FORCE
+	$(call stamp,$(BUILD)/sp_plan.tcl $(BUILD)/sp_spares.txt $(SP_START_DB) $(SP_START) $(SP_DIR)/sp_insert.tcl \
+	    $(SP_DIR)/sp_extend.py $(SP_DIR)/sp_plan.py $(FLOW_COMMON))
+
+$(BUILD)/12_final.def: $(BUILD)/stamps/sp_insert
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@date +%s > $(BUILD)/logs/sp_insert.start
+	$(call run_sp,sp_insert)
+	@echo "sp_insert $$(( $$(date +%s) - $$(cat $(BUILD)/logs/sp_insert.start) )) s" >> $(BUILD)/logs/times.txt
+
+$(BUILD)/reports/scan_chains.txt $(BUILD)/sp_spares.txt: $(BUILD)/sp_plan.tcl
+
+$(BUILD)/reports/spare_cells.txt: $(BUILD)/12_final.def
 
 else ifneq ($(LEVEL),$(ECO_LEVEL))
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))

@@ -464,8 +464,19 @@ def check_chains(report, design, masters, settings):
                 bad.append(chain[position])
         report.expect(not bad, f"chain {index}: {len(first_stages)} synchronizer first stages, each followed by its second",
                       f"chain {index}: synchronizer first stages not followed by their second stage: {bad[:3]}")
-    missing = scan_flops - chained
-    report.expect(not missing, f"all {len(scan_flops)} scan flops in the {core_chains + 1} chains",
+    # A spare flop whose clock pin is tied stays off the chains until an ECO
+    # uses it; a spare on a clock leaf must be chained like any other flop.
+    tied_spares = set()
+    for name in scan_flops - chained:
+        driver = drivers.get(net_of.get((name, "CLK")))
+        if re.fullmatch(r"spare_c\d+_dff_\d+", name) and driver and driver[0] != "PIN" \
+                and components[driver[0]]["master"].startswith("TIELO"):
+            tied_spares.add(name)
+    if tied_spares:
+        report.expect(True, f"{len(tied_spares)} spare flops with tied clocks off the chains", "")
+    missing = scan_flops - chained - tied_spares
+    kind = "clocked scan flops" if tied_spares else "scan flops"
+    report.expect(not missing, f"all {len(scan_flops) - len(tied_spares)} {kind} in the {core_chains + 1} chains",
                   f"{len(missing)} scan flops in no chain, e.g. {sorted(missing)[:3]}")
     plain = [name for name, component in components.items()
              if component["master"].startswith(("DFF", "DHL", "DLL"))]
