@@ -463,6 +463,7 @@ views: $(BUILD)/kpn_top.gds
 	    done; \
 	done
 	cp $(BUILD)/kpn_top.gds $(VIEWS_DIR)/kpn_top.gds
+	$(if $(filter $(LEVEL),$(SP_LEVEL)),cp $(BUILD)/reports/spare_cells.txt $(VIEWS_DIR)/spare_cells.txt)
 	@echo "views $$(( $$(date +%s) - $$(cat $(BUILD)/logs/views.start) )) s" >> $(BUILD)/logs/times.txt
 
 # Each Liberty view and each standalone SDC read once in a fresh timer
@@ -487,6 +488,23 @@ CHECK_DEF ?= $(BUILD)/8_detail_place.def
 check-floorplan: $(CHECK_DEF) $(SYNTH_DIR)/kpn_top.v
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings $(SETTINGS) \
 	    --platform $(PLATFORM_DIR) --netlist $(SYNTH_DIR)/kpn_top.v
+
+# Spare clusters, reach and connections. At the metal-only level the spares
+# used by the ECO come from its list, and every other spare must be as it is
+# at the spare-cell level.
+SPARE_ARGS := --spares $(BUILD)/reports/spare_cells.txt
+ifeq ($(LEVEL),$(MO1_LEVEL))
+SPARE_ARGS := --spares build/$(SP_LEVEL)/reports/spare_cells.txt --start-def build/$(SP_LEVEL)/12_final.def --start-netlist build/$(SP_LEVEL)/12_final.v \
+              --used $(BUILD)/reports/used_spares.txt
+endif
+
+.PHONY: spare-report
+spare-report: $(BUILD)/12_final.def
+	python3 scripts/spare_report.py --def $(BUILD)/12_final.def --netlist $(BUILD)/12_final.v $(SPARE_ARGS) \
+	    --platform $(PLATFORM_DIR) --output $(BUILD)/reports/spare_report.txt > $(BUILD)/logs/spare_report.log 2>&1 || true
+	sed -n '/^unit/,/^$$/p' $(BUILD)/reports/spare_report.txt
+	tail -n 3 $(BUILD)/reports/spare_report.txt
+	tail -n 1 $(BUILD)/reports/spare_report.txt | grep -qx "SPARE PASS"
 
 vt-mix: $(BUILD)/12_final.def
 	python3 scripts/check_vt_mix.py $(BUILD)/12_final.def
@@ -673,6 +691,7 @@ $(SIGNOFF_LEVELS): signoff-of-%:
 
 signoff-of-$(ECO_LEVEL): $(filter signoff-of-$(ECO_BASE),$(SIGNOFF_LEVELS))
 signoff-of-$(LP_LEVEL): $(filter signoff-of-$(ECO_LEVEL),$(SIGNOFF_LEVELS))
+signoff-of-$(SP_LEVEL): $(filter signoff-of-$(LP_LEVEL),$(SIGNOFF_LEVELS))
 
 signoff-level: final views
 	status=0; \
@@ -685,6 +704,7 @@ signoff-level: final views
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(if $(filter $(LEVEL),$(LP_LEVEL)),$(MAKE) recovery-report || status=1;) \
+	$(if $(filter $(LEVEL),$(SP_LEVEL)),$(MAKE) spare-report || status=1;) \
 	echo "LEVEL $(LEVEL): own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 

@@ -2218,15 +2218,23 @@ taken between cell centres.
 The cluster sites form a staggered grid over the standard-cell area: rows
 16 um apart, sites 32 um apart along a row, every other row shifted by 16
 um. Every point of the plane then lies within 16 um (Manhattan) of a site,
-which leaves 4 um for the spread of a cluster's 13 cells around its site
-after legalization. A site that falls inside a macro or its halo moves to
-the nearest point of the standard-cell rows. Where a logic cell is still
-farther than 20 um from every whole cluster after legalization, a cluster is
-added at that cell, the farthest first, and the check repeats; the stage
-fails if this does not converge in ten passes. With about 23,600 um2 of
-standard-cell area and 512 um2 per site, the grid gives about 46 clusters,
-and the macro edges and die corners a few more: about 50 clusters and 650
-cells, half the 1,300 that the level's goal allows.
+which leaves 4 um for the spread of a cluster's 13 cells around its site.
+A site that falls inside a macro or its halo is dropped. With about 23,600
+um2 of standard-cell area and 512 um2 per site, the grid holds 46 sites.
+
+Each cluster's cells are packed into the free rows nearest its site, and a
+logic cell is in reach when it lies within 19.5 um of every cell of some
+cluster, 0.5 um inside the target. Logic cells along the macro edges and in
+the channels between macros are out of reach of the grid, so sites are
+added one at a time where they bring the most such cells into reach, until
+none is left. The legalizer of the routed database keeps the new pins clear
+of the wires already there and moves some spares a few rows from their
+planned places, up to 8 um. The same rule is then applied to the legal
+places, and further clusters are added and legalized until every logic
+cell is in reach; the stage fails after three such passes. The count rose
+from the estimate of about 50 clusters and 650 cells to the figures of the
+release datasheet (70 clusters and 910 cells in the first build), inside
+the 1,300 that the level's goal allows.
 
 20.4 Ties and outputs
 ---------------------
@@ -2253,16 +2261,33 @@ chain 7 with no new clock sink and no chain change.
 
 The other clusters' spare flops are clk flops. In the start database, 11 of
 the 587 clk leaves reach the clk port through buffers alone, with 70 sinks,
-all between x = 113 and 152 um; every other clk register sits behind a
-clock gate that the stall closes. A clk spare flop either sits on an ungated
-clk leaf, at most four on a leaf, each a listed new sink, stitched into a clk
-chain, or has its clock pin tied and stays off the chains. The choice is
-made from a measurement: the start database is timed at SS in func mode with
-four SDFHx1 clock-pin loads and their wire added to each ungated clk leaf,
-and the clk paths whose setup slack lies within 10 ps of the recovery's 5 ps
-floor are compared with the untouched database. Leaves are taken only where
-no such path loses slack below the floor. The measured figures and the
-choice are given in section 20.11.
+all but two of them between x = 113 and 152 um; every other clk register
+sits behind a clock gate that the stall closes. A clk spare flop either sits
+on an ungated clk leaf, at most four on a leaf, each a listed new sink,
+stitched into a clk chain, or has its clock pin tied and stays off the
+chains. The choice was made from a measurement (eco/kpn_c5_sp/leaf_load.tcl):
+the start database was timed at SS in func mode on the sign-off's
+extraction with four SDFHx1 clock pins joined to each of the 11 ungated clk
+leaves at the leaf driver, the leaf wires left as extracted.
+
+=====================================  ==============  ==============
+Figure                                 Without spares  Four per leaf
+=====================================  ==============  ==============
+clk endpoints within 15 ps of setup    495             497
+Worst clk setup slack                  5.1 ps          5.1 ps
+Clock arrival at the leaves            243.7-260.5 ps  246.6-263.0 ps
+Largest arrival change on a leaf       --              +9.7 ps
+Largest endpoint slack change          --              -6.6 ps
+=====================================  ==============  ==============
+
+No endpoint fell below the 5 ps floor, but the leaf loads moved the clock
+arrival at their registers by 2 to 10 ps and brought two endpoints of the
+loader's state register (u_loader.state_q) from above 15 ps to 8.4 and
+11.4 ps, with the wire of the new sinks and the hold side at FF still
+unmeasured. A spare on one of these leaves would also be of use only to an
+ECO next to the APB unit and the output stage. Every clk spare flop
+therefore has its clock pin tied and stays off the chains, and chains 0 to
+6 keep their lengths.
 
 A clk spare flop with a tied clock is kept out of every chain. A later ECO
 that uses one joins its clock pin to a leaf of its domain, which is a new
@@ -2285,7 +2310,10 @@ SLVT cell.
 20.7 Stage
 ----------
 
-The stage is one script on a copy of kpn_c5_lp's final database:
+The stage is one script on a copy of kpn_c5_lp's final database. Fill and
+decap cells are taken out and placed again over the whole core, as at
+kpn_c5_lp; the sign-off's placement comparison and cell counts take neither
+as start or added cells.
 
 1. The cluster sites of section 20.3 are computed from the start DEF and the
    netlist, and the spare cells are created at them.
@@ -2294,9 +2322,11 @@ The stage is one script on a copy of kpn_c5_lp's final database:
    target.
 3. Ties, the APB spare flops' clocks, scan-enable and chain positions are
    connected, and the chain file of the level is written.
-4. The nets that the edits touched (tie nets, the pclk leaves that take new
+4. Clusters are added where the legal places leave logic cells out of
+   reach, as section 20.3 describes.
+5. The nets that the edits touched (tie nets, the pclk leaves that take new
    sinks, the split chain-7 scan nets) are routed incrementally.
-5. The fill is placed again, and the final database, netlist, parasitics,
+6. The fill is placed again, and the final database, netlist, parasitics,
    GDS and every hand-off view of kpn_c5_lp follow, with the standalone SDCs
    read back.
 
@@ -2330,10 +2360,12 @@ Item                      What is kept, and what the except entries cover
 Ports, pins, pin order    every port, pin shape and pin order on each edge
 Outline                   die and core
 Placement                 no start cell moved or removed (the check counts no fill)
-Clock tree                its cells, places and sinks; the six APB spare flops
-                          are listed as new pclk sinks
-Logic                     every start cell and connection; the split chain-7 hops
-                          are scan wiring, which equivalence also proves
+Clock tree                its cells, places and sinks. The spare flops are new
+                          registers, each excepted (the six APB ones are new pclk
+                          sinks, the others have tied clocks)
+Logic                     every start cell and connection. The six chain-7 flops
+                          whose scan input now comes from an APB spare are
+                          excepted; scan shift through chain 7 covers those hops
 Layers M8, M9, V7, V8     the power straps and their vias
 ========================  ==========================================================
 
@@ -2347,12 +2379,12 @@ per tie cell. An ECO picks spares from it nearest first, joins their inputs
 to the nets it needs after cutting them off the tie net, and leaves every
 spare it does not use as it is.
 
-20.11 Measurements and choices
-------------------------------
+20.11 Figures
+-------------
 
-The clk leaf measurement of section 20.5 and the figures of the final layout
-(spare count, distances, timing, leakage and power with the spares) are
-given in the Basilisk-KPN release datasheet and its run records.
+The figures of the final layout (spare count, distances, timing, leakage
+and power with the spares) are given in the Basilisk-KPN release datasheet
+and its run records.
 
 21 Metal-only ECO: weight-command completion event
 ==================================================
@@ -2409,11 +2441,16 @@ list against the reference netlist.
    those of the list.
 2. For each changed register, the reference cone is cut at the nets that have
    an equal net (by simulation, then by proof) in the start netlist, and at
-   register outputs and ports. What lies between the cuts and the register's
-   data pin is mapped onto the spare kinds (NAND2, NOR2, INV, AOI22, OAI22,
-   XOR2, BUF) and each gate is given the nearest free spare of its kind,
-   nearest first, counted from the register end. A new register takes a free
-   APB spare flop.
+   register outputs and ports. The changed register's old data-pin net is a
+   cut point too, so that a change such as the ID bit becomes one term added
+   to the old next state rather than a new read mux. What lies between the
+   cuts and the register's data pin is mapped onto the spare kinds (NAND2,
+   NOR2, INV, AOI22, OAI22, XOR2, BUF) and each gate is given the nearest
+   free spare of its kind, nearest first, counted from the register end. A
+   new register takes a free APB spare flop; where the reference register
+   sits behind a clock gate, its enable is built into the data pin as a hold
+   term, since the spare's leaf is ungated. The stage fails where a patch
+   needs spares outside the three APB clusters.
 3. The data pins of the changed registers are cut from their old nets, the
    used spares' inputs are taken off their tie nets and joined to the cut
    points, and the old cone of a changed register stays in place with its
@@ -2422,7 +2459,9 @@ list against the reference netlist.
    removed, moved or resized, and the fill is not touched. A path that misses
    timing is fixed by routing, or by a spare buffer or a spare inverter pair.
 5. The stage writes the list of used spares (build/kpn_c5_mo1/reports/
-   used_spares.txt) and the changed-register list of the level.
+   used_spares.txt), the changed-register list of the level and the level's
+   own spare list, in which each used spare is marked with the net it now
+   drives, so that the next ECO does not take it.
 
 The final netlist is proved equal to the reference netlist, as at
 kpn_c5_eco1.
