@@ -277,8 +277,11 @@ function of kpn_c5_eco1.
 At kpn_c5_mo1, STATUS.WM_DONE is set at the rising edge of pclk at which
 STATUS.WM_BUSY falls, whether the command completed or a core reset cancelled
 it; STATUS.WM_CANCEL, set at the same edge for a cancel, tells which. presetn
-clears WM_DONE, and a command that presetn drops does not set it, also where
-rst_n falls at the same time or earlier. rst_n leaves WM_DONE as it is. A
+clears WM_DONE, and a command that presetn drops does not set it. Where the
+core reset reaches the APB side at least one pclk edge before presetn takes
+effect, the command is cancelled first: WM_DONE and WM_CANCEL are set, and
+irq with them where enabled, until presetn clears them. rst_n leaves WM_DONE
+as it is. A
 write of 1 that completes at the edge at which WM_DONE is set leaves it set,
 as for the other sticky bits. With CTRL.WM_IRQ_EN set, irq rises at the next
 pclk edge after WM_DONE is set. The other levels have neither WM_DONE nor

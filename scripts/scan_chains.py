@@ -400,8 +400,19 @@ def main():
             chains.append({"flops": flops, "parity": (len(flops) + inverters) % 2, "inverters": inverters,
                            "clock": clock_of(flops[0])})
 
+        # A spare flop whose clock pin is tied never shifts, so it stays off
+        # the chains until an ECO uses it
+        def tied_spare(name):
+            net = netlist.pins[name].get("CLK")
+            drivers = netlist.drivers.get(netlist.root(net), []) if net else []
+            return bool(re.fullmatch(r"spare_c\d+_dff_\d+", name)) and len(drivers) == 1 \
+                and netlist.cells[drivers[0][0]].startswith("TIELO")
+
         scan_flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)]
-        stray = [name for name in scan_flops if name not in owner]
+        tied = [name for name in scan_flops if name not in owner and tied_spare(name)]
+        if tied:
+            print(f"spare flops with tied clocks, on no chain: {len(tied)}")
+        stray = [name for name in scan_flops if name not in owner and name not in tied]
         if stray:
             raise ChainError(f"{len(stray)} scan flops lie on no chain (cut or looped), among them {stray[0]}")
 
