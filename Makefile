@@ -17,7 +17,7 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 # functional constraints finds through KPN_DESIGN. kpn_c5_eco1 is a functional
 # ECO on the final database of kpn_c5, built by the scripts in its eco folder,
 # and kpn_c5_lp the leakage recovery of kpn_c5_eco1's final database.
-LEVELS               ?= kpn kpn_c5 kpn_c5_1g05 kpn_c5_eco1 kpn_c5_lp
+LEVELS               ?= kpn kpn_c5 kpn_c5_1g05 kpn_c5_eco1 kpn_c5_lp kpn_c5_sp
 LEVEL                ?= kpn
 DESIGN_kpn           := design.json
 DESIGN_kpn_c5        := designs/kpn_c5.json
@@ -92,6 +92,7 @@ all: final
 
 include tools/tools.mk
 include tools/scan.mk
+include tests/mo1.mk
 
 # ------------------------------------------------------------------------------
 # ECO sources
@@ -324,6 +325,14 @@ $(BUILD)/12_final.def: $(BUILD)/stamps/sp_insert
 	@echo "sp_insert $$(( $$(date +%s) - $$(cat $(BUILD)/logs/sp_insert.start) )) s" >> $(BUILD)/logs/times.txt
 
 $(BUILD)/reports/scan_chains.txt $(BUILD)/sp_spares.txt: $(BUILD)/sp_plan.tcl
+
+# Layout picture for the run records, with the spare cells ringed
+.PHONY: sp-picture
+sp-picture: $(BUILD)/12_final.def
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/12_final.def PICTURE=$(BUILD)/reports/layout.png \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit $(ECO_DIR)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	python3 $(ECO_DIR)/mark_cells.py --start $(SP_START) --final $(BUILD)/12_final.def \
+	    --picture $(BUILD)/reports/layout.png --output runs/$(LEVEL)_layout.png
 
 $(BUILD)/reports/spare_cells.txt: $(BUILD)/12_final.def
 
@@ -615,7 +624,7 @@ unit:
 CI_THREADS ?= 4
 
 ci:
-	$(MAKE) --output-sync=recurse -j $(words $(LEVELS)) $(CI_LEVELS) THREADS=$(CI_THREADS)
+	$(MAKE) --output-sync=recurse -j $(words $(LEVELS) mo1) $(CI_LEVELS) ci-mo1 THREADS=$(CI_THREADS)
 	$(MAKE) ci-eco-layout
 	$(MAKE) unit
 
@@ -630,14 +639,32 @@ ci-eco-layout:
 	$(MAKE) LEVEL=$(ECO_LEVEL) equiv-final
 	signoff run signoff/$(LP_LEVEL).toml --early build/$(ECO_LEVEL)/12_final.def -j $(THREADS) \
 	    --out build/signoff/ci_early_$(LP_LEVEL)
+	signoff run signoff/$(SP_LEVEL).toml --early build/$(ECO_LEVEL)/12_final.def -j $(THREADS) \
+	    --out build/signoff/ci_early_$(SP_LEVEL)
+	signoff run signoff/$(MO1_LEVEL).toml --early build/$(ECO_LEVEL)/12_final.def -j $(THREADS) \
+	    --out build/signoff/ci_early_$(MO1_LEVEL)
+
+# The metal-only ECO level's function: its patches, the function checks on the
+# patched RTL, the mutants of the new logic, the new bits read at every RTL
+# set, and the proof of its reference netlist
+.PHONY: ci-mo1
+ci-mo1:
+	$(MAKE) LEVEL=$(MO1_LEVEL) mo1-src
+	signoff run signoff/$(MO1_LEVEL).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out build/signoff/ci_function_$(MO1_LEVEL)
+	$(MAKE) LEVEL=$(MO1_LEVEL) mo1-mutants
+	$(MAKE) LEVEL=$(MO1_LEVEL) new-bits
+	$(MAKE) LEVEL=$(MO1_LEVEL) reset-x
+	$(MAKE) LEVEL=$(MO1_LEVEL) synth
+	$(MAKE) LEVEL=$(MO1_LEVEL) equiv-synth
 
 $(CI_LEVELS): ci-%:
 	$(MAKE) ci-level LEVEL=$*
 
-ifeq ($(LEVEL),$(LP_LEVEL))
-# The recovery level's layout needs the ECO level's routed database, so CI
-# runs its configuration checks here and its early sign-off on that database
-# after the ECO's layout.
+ifneq ($(filter $(LEVEL),$(LP_LEVEL) $(SP_LEVEL)),)
+# The recovery and spare-cell levels' layouts need the ECO level's routed
+# database and the recovery's rounds, so CI runs their configuration checks
+# here and their early sign-off on the ECO level's database after its layout.
 ci-level:
 	signoff run signoff/$(LEVEL).toml --only lock,design -j $(THREADS) --out build/signoff/ci_function_$(LEVEL)
 else ifneq ($(LEVEL),$(ECO_LEVEL))
