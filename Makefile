@@ -324,7 +324,10 @@ $(BUILD)/12_final.def: $(BUILD)/stamps/sp_insert
 	$(call run_sp,sp_insert)
 	@echo "sp_insert $$(( $$(date +%s) - $$(cat $(BUILD)/logs/sp_insert.start) )) s" >> $(BUILD)/logs/times.txt
 
-$(BUILD)/reports/scan_chains.txt $(BUILD)/sp_spares.txt: $(BUILD)/sp_plan.tcl
+$(BUILD)/sp_spares.txt: $(BUILD)/sp_plan.tcl
+
+# The plan writes the level's chain file; it belongs to the final database
+$(BUILD)/reports/scan_chains.txt: $(BUILD)/12_final.def
 
 # Layout picture for the run records, with the spare cells ringed
 .PHONY: sp-picture

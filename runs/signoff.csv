@@ -90,3 +90,21 @@ kpn_c5_lp,setup_slack_ns,0.005142
 kpn_c5_lp,synth_cells,59834
 kpn_c5_lp,timed_endpoints,52189
 kpn_c5_lp,wire_length_um,408625
+kpn_c5_sp,bench_array_columns,5
+kpn_c5_sp,bench_latency_spread,0
+kpn_c5_sp,bench_tile_cycles,4096
+kpn_c5_sp,bench_tile_latency,1576
+kpn_c5_sp,cell_area_um2,10859.2
+kpn_c5_sp,core_area_um2,32679
+kpn_c5_sp,cycles_per_pixel_times_columns,20
+kpn_c5_sp,die_area_um2,34303.8
+kpn_c5_sp,excepted_endpoints,21164
+kpn_c5_sp,exceptions,18
+kpn_c5_sp,hold_slack_ns,0.013291
+kpn_c5_sp,max_delays_ns,11
+kpn_c5_sp,period_ns,1
+kpn_c5_sp,power_mw,31.6236
+kpn_c5_sp,setup_slack_ns,0.004668
+kpn_c5_sp,synth_cells,59834
+kpn_c5_sp,timed_endpoints,52207
+kpn_c5_sp,wire_length_um,409425
