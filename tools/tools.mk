@@ -69,6 +69,7 @@ define run_equiv
 	    -e 's/^\( *\)scan_in, scan_out);$$/\1scan_in);/' \
 	    $(1) > $(2)/in/netlist.v
 	grep -q "^module kpn_top" $(2)/in/netlist.v
+	$(if $(EQUIV_RENAME),sed -i -f $(EQUIV_RENAME) $(2)/in/netlist.v)
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e "s|@HINTS@|$(EQUIV_HINTS)|" -e "s|@THREADS@|$(THREADS)|" \
 	    $(EQUIV_JOB) > $(2)/job.yaml
 	cd $(2) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
@@ -146,4 +147,25 @@ define run_sp
 	    SDC_FILE=$(abspath $(SDC_FUNC)) SDC_SHIFT_FILE=$(abspath $(SDC_SHIFT)) HOOK_DIR=$(HOOK_DIR) THREADS=$(THREADS) \
 	    SP_START_DB=$(abspath $(SP_START_DB)) SP_PLAN=$(abspath $(BUILD)/sp_plan.tcl) SP_SPARES=$(abspath $(BUILD)/sp_spares.txt) \
 	    $(LAYPNR) -exit -threads $(THREADS) $(SP_DIR)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1
+endef
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------------------
+# gatesyn maps the ECO's patch onto the spare kinds alone: every other cell
+# of the RVT libraries is dont-use. laypnr then rewires the spares.
+PATCH_LIBS := $(foreach group,SIMPLE_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz \
+    AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))
+
+define run_patch_map
+	$(GATESYN) --top kpn_mo1_patch $(addprefix --lib ,$(PATCH_LIBS)) $$(cat $(2)) --same-polarity \
+	    -o $(3).new $(1) > $(BUILD)/logs/patch_map.log 2>&1 || { tail -n 20 $(BUILD)/logs/patch_map.log; exit 1; }
+	mv $(3).new $(3)
+endef
+
+define run_mo1
+	env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) SETTINGS_FILE=$(abspath $(SETTINGS)) BUILD_DIR=$(abspath $(BUILD)) \
+	    SDC_FILE=$(abspath $(SDC_FUNC)) SDC_SHIFT_FILE=$(abspath $(SDC_SHIFT)) HOOK_DIR=$(HOOK_DIR) THREADS=$(THREADS) \
+	    MO1_START_DB=$(abspath $(MO1_START_DB)) MO1_PLAN=$(abspath $(BUILD)/eco_plan.tcl) \
+	    $(LAYPNR) -exit -threads $(THREADS) $(MO1_DIR)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1
 endef
