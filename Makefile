@@ -339,6 +339,70 @@ sp-picture: $(BUILD)/12_final.def
 
 $(BUILD)/reports/spare_cells.txt: $(BUILD)/12_final.def
 
+else ifeq ($(LEVEL),$(MO1_LEVEL))
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------------------
+# The patch is taken from the reference netlist between the cut points and
+# the changed registers, mapped onto the spare kinds and given the nearest
+# free spares of the spare-cell level's final database, which is never written.
+MO1_START         := build/$(SP_LEVEL)/12_final.def
+MO1_START_DB      := build/$(SP_LEVEL)/12_final.odb
+MO1_START_NETLIST := build/$(SP_LEVEL)/12_final.v
+MO1_SPARES        := build/$(SP_LEVEL)/reports/spare_cells.txt
+MO1_LIBERTY       := $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                     OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+MO1_SCRIPTS       := $(MO1_DIR)/mo1_plan.py $(MO1_DIR)/mo1_logic.py $(MO1_DIR)/changed_registers.txt
+
+$(MO1_START): FORCE
+	$(MAKE) LEVEL=$(SP_LEVEL) THREADS=$(THREADS) $@
+
+$(MO1_START_DB) $(MO1_START_NETLIST) $(MO1_SPARES): $(MO1_START)
+
+$(BUILD)/stamps/mo1_patch: $(MO1_START) $(SYNTH_DIR)/kpn_top.v FORCE
+	$(call stamp,$(MO1_START_NETLIST) $(SYNTH_DIR)/kpn_top.v $(MO1_SCRIPTS))
+
+$(BUILD)/mo1_patch.v: $(BUILD)/stamps/mo1_patch
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	python3 $(MO1_DIR)/mo1_plan.py patch --reference $(SYNTH_DIR)/kpn_top.v --start $(MO1_START_NETLIST) \
+	    --liberty $(MO1_LIBERTY) --changed $(MO1_DIR)/changed_registers.txt --patch $@.new \
+	    --dont-use $(BUILD)/mo1_dont_use.txt --summary $(BUILD)/reports/eco_plan.json \
+	    > $(BUILD)/logs/mo1_patch.log 2>&1 || { cat $(BUILD)/logs/mo1_patch.log; exit 1; }
+	mv $@.new $@
+	cat $(BUILD)/logs/mo1_patch.log
+
+$(BUILD)/mo1_mapped.v: $(BUILD)/mo1_patch.v
+	$(call run_patch_map,$(BUILD)/mo1_patch.v,$(BUILD)/mo1_dont_use.txt,$@)
+
+$(BUILD)/stamps/mo1_spares: $(BUILD)/mo1_mapped.v FORCE
+	$(call stamp,$(BUILD)/mo1_mapped.v $(BUILD)/reports/eco_plan.json $(MO1_START) $(MO1_SPARES) $(MO1_SCRIPTS))
+
+$(BUILD)/eco_plan.tcl: $(BUILD)/stamps/mo1_spares
+	python3 $(MO1_DIR)/mo1_plan.py spares --mapped $(BUILD)/mo1_mapped.v --start $(MO1_START_NETLIST) \
+	    --start-def $(MO1_START) --spares $(MO1_SPARES) --plan $@.new --used $(BUILD)/reports/used_spares.txt \
+	    --rename $(BUILD)/reports/register_names.sed \
+	    --summary $(BUILD)/reports/eco_plan.json > $(BUILD)/logs/mo1_spares.log 2>&1 \
+	    || { cat $(BUILD)/logs/mo1_spares.log; exit 1; }
+	mv $@.new $@
+	cat $(BUILD)/logs/mo1_spares.log
+
+$(BUILD)/stamps/mo1_edit: $(BUILD)/eco_plan.tcl FORCE
+	$(call stamp,$(BUILD)/eco_plan.tcl $(MO1_START_DB) $(MO1_DIR)/mo1_edit.tcl $(FLOW_COMMON))
+
+$(BUILD)/12_final.def: $(BUILD)/stamps/mo1_edit
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@date +%s > $(BUILD)/logs/mo1_edit.start
+	$(call run_mo1,mo1_edit)
+	cp build/$(SP_LEVEL)/reports/scan_chains.txt $(BUILD)/reports/scan_chains.txt
+	@echo "mo1_edit $$(( $$(date +%s) - $$(cat $(BUILD)/logs/mo1_edit.start) )) s" >> $(BUILD)/logs/times.txt
+
+$(BUILD)/reports/scan_chains.txt $(BUILD)/reports/used_spares.txt: $(BUILD)/12_final.def
+
+# The final-netlist proof names the spare flops of the new registers as the
+# reference does
+EQUIV_RENAME := $(BUILD)/reports/register_names.sed
+
 else ifneq ($(LEVEL),$(ECO_LEVEL))
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 else

@@ -353,3 +353,73 @@ Q5    The hold floor rejected steps that improve a    low       Hold takes the s
 The review of section 19 found the leakage ratios of the flavours (15.7% and
 14.6% of the flavour below) and the delay steps close to the section's
 figures.
+
+8 Review of the metal-only ECO readiness
+========================================
+
+The plan of the spare-cell level kpn_c5_sp and the metal-only ECO level
+kpn_c5_mo1, sections 20 and 21 of the specification, was reviewed twice. The
+plan was reviewed first against the requirements, the released project and
+the sign-off's description of frozen layouts, and its findings T1 to T3 were
+fixed in the plan. Sections 20 and 21, with the interface sections they point
+to, were then reviewed from the requirements and those texts alone. That
+review ran while the first draft of the spare plan script was being written,
+and its findings M1 to M8 reached the stage before its first complete build.
+Both sets are listed below with the test or run that covers each, and the
+last column of the second table says where a fix is still open.
+
+====  ==============================================  ========  ==================================================  ===================================================
+ID    Failing case                                    Severity  Fix                                                 Covered by
+====  ==============================================  ========  ==================================================  ===================================================
+T1    A release that keeps the verdicts of earlier    high      One make signoff run signs off all seven levels,    The release run record of the seven levels, with
+      runs for unchanged levels is not a sign-off,              the chain kpn_c5 to kpn_c5_mo1 built first and      its time and peak memory
+      and the new levels change scripts that every              each sign-off started once its database exists;
+      level shares                                              the new levels' planted faults cover their own
+                                                                steps and the start steps they can break
+T2    An APB spare flop with a tied clock cannot be   medium    The spare flops beside the APB unit sit on          The frozen clock tree of kpn_c5_mo1 with no except
+      used in metal alone: the new registers would              ungated pclk leaves and are stitched into chain 7   entry; scan shift through chain 7 at both levels;
+      need new pclk sinks and sit outside chain 7                                                                   the floorplan and scan check; planted fault
+                                                                                                                    apb_spare_off_chain
+T3    A spare report that fails on any driven         medium    At kpn_c5_sp a chained spare flop may drive the     Planted faults at kpn_c5_mo1 of an unused spare
+      output fails a correct layout, and a loosened             next scan input only; at kpn_c5_mo1 the report      with its tie removed and of an unused spare's
+      rule misses a broken spare after the ECO                  takes the used spares from the ECO's list and       output joined to a functional net
+                                                                fails where any other spare differs
+====  ==============================================  ========  ==================================================  ===================================================
+
+====  ==============================================  ========  ==================================================  ===================================================
+ID    Failing case                                    Severity  Fix                                                 Covered by
+====  ==============================================  ========  ==================================================  ===================================================
+M1    A new register placed on an ungated spare       high      Section 21.3: where the reference register sits     The bench of kpn_c5_mo1 on the final netlist; the
+      flop loses the clock enable of a gated                    behind a clock gate, the enable is built into the   final-netlist proof. The reference netlist of the
+      reference register and reloads every cycle               data pin as a hold term                             level gates neither new register (CTRL bit 3 has
+                                                                                                                    its enable in the data logic), so the case does
+                                                                                                                    not arise there
+M2    Clock-leaf loads are judged by SS setup alone;  high      Every clk spare flop is tied (section 20.5), so no  The sign-off slack check of kpn_c5_sp in both modes
+      hold, shift timing, clock slew and skew of                clk leaf takes a load. The six pclk sinks are       at SS, TT and FF; the clock report (pclk skew 9.6
+      loaded leaves are not measured                            judged by the sign-off's timing at every corner     ps at SS); the sign-off's electrical check
+                                                                and by the clock report
+M3    The option of clk spares on ungated leaves is   medium    Every clk spare flop has its clock tied, as         The floorplan and scan check (134 tied spare flops
+      only half specified in routing, frozen items              measured in section 20.5                            off the chains), the frozen clock tree
+      and the spare list
+M4    Taking out every fill and decap cell fails      medium    The sign-off's placement comparison and cell        The frozen placement check and cells_added of the
+      the placement comparison and floods the added             counts take neither fill nor decap, as at           kpn_c5_sp sign-off (910 added, 0 removed, moved or
+      count                                                     kpn_c5_lp; section 20.7 says so                     resized)
+M5    Cut points that exclude the old logic make a    medium    Section 21.3: the changed register's old data-pin   The used-spare list of kpn_c5_mo1 with its gate
+      patch rebuild whole read muxes                            net is a cut point, and the stage fails where a     count; open until the ECO stage is built
+                                                                patch leaves the APB clusters
+M6    The ECO bench misses the motivating stall case  high      The bench's WM_DONE model is checked on every       The level's bench on the RTL and the final netlist;
+      and the reset tests of the requirements                   STATUS read of every run, the weights run (with     the 13 mutants of the new logic; open for the
+                                                                commands held through a long stall) included;       access in the first cycle after each reset
+                                                                both reset orders are run, and the interface now
+                                                                states the case of rst_n ahead of presetn
+M7    The chains and the spare list change but the    medium    Every own check of kpn_c5_lp runs at kpn_c5_sp;     Scan shift through chain 7 at 297 flops at
+      checks and the hand-off do not follow                     the chain lengths go to the integration notes;      kpn_c5_sp; the spare report at kpn_c5_mo1
+                                                                kpn_c5_mo1 writes its own spare list with the
+                                                                used spares marked (section 21.3)
+M8    One tie drives 29 pins and about 90 flops are   low       Tied clocks are the expected unclocked registers;   The sign-off's electrical and constrained checks
+      unclocked, with their treatment unstated                  the tie loads are judged by the electrical check    of kpn_c5_sp, which pass with 134 tied flops and
+                                                                                                                    one tie per cluster
+====  ==============================================  ========  ==================================================  ===================================================
+
+Finding M2's measurement of clk leaves at SS alone stands as recorded, since
+no clk leaf took a spare.
