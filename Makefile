@@ -17,7 +17,7 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 # functional constraints finds through KPN_DESIGN. kpn_c5_eco1 is a functional
 # ECO on the final database of kpn_c5, built by the scripts in its eco folder,
 # and kpn_c5_lp the leakage recovery of kpn_c5_eco1's final database.
-LEVELS               ?= kpn kpn_c5 kpn_c5_1g05 kpn_c5_eco1 kpn_c5_lp kpn_c5_sp
+LEVELS               ?= kpn kpn_c5 kpn_c5_1g05 kpn_c5_eco1 kpn_c5_lp kpn_c5_sp kpn_c5_mo1
 LEVEL                ?= kpn
 DESIGN_kpn           := design.json
 DESIGN_kpn_c5        := designs/kpn_c5.json
@@ -399,6 +399,14 @@ $(BUILD)/12_final.def: $(BUILD)/stamps/mo1_edit
 
 $(BUILD)/reports/scan_chains.txt $(BUILD)/reports/used_spares.txt: $(BUILD)/12_final.def
 
+# Layout picture for the run records, with the used spares ringed
+.PHONY: mo1-picture
+mo1-picture: $(BUILD)/12_final.def
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/12_final.def PICTURE=$(BUILD)/reports/layout.png \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit $(ECO_DIR)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	python3 $(MO1_DIR)/mark_used.py --final $(BUILD)/12_final.def --used $(BUILD)/reports/used_spares.txt \
+	    --picture $(BUILD)/reports/layout.png --output runs/$(LEVEL)_layout.png
+
 # The final-netlist proof names the spare flops of the new registers as the
 # reference does
 EQUIV_RENAME := $(BUILD)/reports/register_names.sed
@@ -582,6 +590,19 @@ spare-report: $(BUILD)/12_final.def
 	tail -n 3 $(BUILD)/reports/spare_report.txt
 	tail -n 1 $(BUILD)/reports/spare_report.txt | grep -qx "SPARE PASS"
 
+# The masks that the metal-only ECO changes: the two levels' GDS layer by
+# layer, every base layer identical
+PYTHON_EXE ?= python3
+MASKS_THREADS ?= 4
+
+.PHONY: changed-masks
+changed-masks: $(BUILD)/kpn_top.gds
+	$(PYTHON_EXE) scripts/gds_layers.py --before build/$(SP_LEVEL)/kpn_top.gds --after $(BUILD)/kpn_top.gds \
+	    --platform $(PLATFORM_DIR) --threads $(MASKS_THREADS) --output $(BUILD)/reports/changed_masks.txt \
+	    > $(BUILD)/logs/changed_masks.log 2>&1 || true
+	grep -E "^(changed masks|MASKS)" $(BUILD)/reports/changed_masks.txt
+	tail -n 1 $(BUILD)/reports/changed_masks.txt | grep -qx "MASKS PASS"
+
 vt-mix: $(BUILD)/12_final.def
 	python3 scripts/check_vt_mix.py $(BUILD)/12_final.def
 
@@ -691,8 +712,9 @@ unit:
 CI_THREADS ?= 4
 
 ci:
-	$(MAKE) --output-sync=recurse -j $(words $(LEVELS) mo1) $(CI_LEVELS) ci-mo1 THREADS=$(CI_THREADS)
+	$(MAKE) --output-sync=recurse -j $(words $(LEVELS)) $(CI_LEVELS) THREADS=$(CI_THREADS)
 	$(MAKE) ci-eco-layout
+	$(MAKE) LEVEL=$(MO1_LEVEL) new-bits
 	$(MAKE) unit
 
 # The ECO's layout follows, since it needs kpn_c5's routed database: kpn_c5
@@ -711,20 +733,6 @@ ci-eco-layout:
 	signoff run signoff/$(MO1_LEVEL).toml --early build/$(ECO_LEVEL)/12_final.def -j $(THREADS) \
 	    --out build/signoff/ci_early_$(MO1_LEVEL)
 
-# The metal-only ECO level's function: its patches, the function checks on the
-# patched RTL, the mutants of the new logic, the new bits read at every RTL
-# set, and the proof of its reference netlist
-.PHONY: ci-mo1
-ci-mo1:
-	$(MAKE) LEVEL=$(MO1_LEVEL) mo1-src
-	signoff run signoff/$(MO1_LEVEL).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	    --out build/signoff/ci_function_$(MO1_LEVEL)
-	$(MAKE) LEVEL=$(MO1_LEVEL) mo1-mutants
-	$(MAKE) LEVEL=$(MO1_LEVEL) new-bits
-	$(MAKE) LEVEL=$(MO1_LEVEL) reset-x
-	$(MAKE) LEVEL=$(MO1_LEVEL) synth
-	$(MAKE) LEVEL=$(MO1_LEVEL) equiv-synth
-
 $(CI_LEVELS): ci-%:
 	$(MAKE) ci-level LEVEL=$*
 
@@ -734,6 +742,19 @@ ifneq ($(filter $(LEVEL),$(LP_LEVEL) $(SP_LEVEL)),)
 # here and their early sign-off on the ECO level's database after its layout.
 ci-level:
 	signoff run signoff/$(LEVEL).toml --only lock,design -j $(THREADS) --out build/signoff/ci_function_$(LEVEL)
+else ifeq ($(LEVEL),$(MO1_LEVEL))
+# The metal-only ECO level's layout needs the spare-cell level's. CI applies
+# its patches, runs the function checks on the patched RTL, the mutants of the
+# new logic, and proves its reference netlist; the new bits at every RTL set
+# and its early sign-off follow the ECO level's layout.
+ci-level:
+	$(MAKE) mo1-src
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out build/signoff/ci_function_$(LEVEL)
+	$(MAKE) mo1-mutants
+	$(MAKE) reset-x
+	$(MAKE) synth
+	$(MAKE) equiv-synth
 else ifneq ($(LEVEL),$(ECO_LEVEL))
 ci-level:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
@@ -786,6 +807,7 @@ $(SIGNOFF_LEVELS): signoff-of-%:
 signoff-of-$(ECO_LEVEL): $(filter signoff-of-$(ECO_BASE),$(SIGNOFF_LEVELS))
 signoff-of-$(LP_LEVEL): $(filter signoff-of-$(ECO_LEVEL),$(SIGNOFF_LEVELS))
 signoff-of-$(SP_LEVEL): $(filter signoff-of-$(LP_LEVEL),$(SIGNOFF_LEVELS))
+signoff-of-$(MO1_LEVEL): $(filter signoff-of-$(SP_LEVEL),$(SIGNOFF_LEVELS))
 
 signoff-level: final views
 	status=0; \
@@ -798,7 +820,8 @@ signoff-level: final views
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(if $(filter $(LEVEL),$(LP_LEVEL)),$(MAKE) recovery-report || status=1;) \
-	$(if $(filter $(LEVEL),$(SP_LEVEL)),$(MAKE) spare-report || status=1;) \
+	$(if $(filter $(LEVEL),$(SP_LEVEL) $(MO1_LEVEL)),$(MAKE) spare-report || status=1;) \
+	$(if $(filter $(LEVEL),$(MO1_LEVEL)),$(MAKE) changed-masks || status=1;) \
 	echo "LEVEL $(LEVEL): own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 

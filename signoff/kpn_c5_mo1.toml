@@ -97,3 +97,71 @@ start  = "build/kpn_c5_sp/12_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 reason = "a metal-only change: the function is made from spare cells of kpn_c5_sp and new wiring, with every cell, the fill, the clock tree and the power straps kept"
+
+# ------------------------------------------------------------------------------
+# Faults that the sign-off or the project's own checks must catch
+# ------------------------------------------------------------------------------
+# The level's RTL is the ECO level's patched copy of rtl/ with this level's
+# patches, so a fault planted in rtl/ is copied and patched again.
+[[fault]]
+patch   = "tests/faults/output_full_no_reset.patch"
+build   = "make LEVEL=kpn_c5_mo1 mo1-src"
+command = "make reset-x LEVEL=kpn_c5_mo1"
+says    = "RESET-X FAIL"
+
+[[fault]]
+name    = "looped_scan_flop"
+build   = "python3 tests/faults/loop_scan_flop.py $build/12_final.v"
+command = "make LEVEL=kpn_c5_mo1 -o $build/12_final.v -o $build/12_final.def scan-shift BUILD=$build"
+says    = "SCAN CHAINS FAIL"
+needs   = ["$build/12_final.v", "$build/12_final.def", "$build/reports/scan_chains.txt"]
+
+# The metal-only ECO's own faults
+[[fault]]
+name  = "used_spare_resized"
+build = "sed -i 's/- spare_c12_nand2_0 NAND2x1_ASAP7_75t_R /- spare_c12_nand2_0 NAND2x2_ASAP7_75t_R /' $build/12_final.def"
+fails = "frozen:base_layers"
+needs = ["$build/12_final.def", "$start/12_final.def"]
+
+[[fault]]
+name  = "buffer_added"
+build = "python3 tests/faults/add_buffer.py $build/12_final.def spare_c12_nand2_0"
+fails = "goals"
+needs = ["$build/12_final.def", "$start/12_final.def"]
+
+[[fault]]
+name    = "unused_spare_untied"
+build   = "python3 tests/faults/float_spare_input.py $build/12_final.def $build/12_final.v spare_c30_nand2_0 B"
+command = "make LEVEL=kpn_c5_mo1 -o $build/12_final.def spare-report BUILD=$build"
+says    = "SPARE FAIL"
+needs   = ["$build/12_final.def", "$build/12_final.v", "$build/reports/used_spares.txt", "$start/12_final.def",
+           "$start/12_final.v", "$start/reports/spare_cells.txt"]
+
+[[fault]]
+name    = "unused_spare_output_joined"
+build   = "python3 tests/faults/join_spare_output.py $build/12_final.def $build/12_final.v spare_c30_inv_0 Y 'u_apb.bad_q$_DFFE_PP_' D"
+command = "make LEVEL=kpn_c5_mo1 -o $build/12_final.def spare-report BUILD=$build"
+says    = "SPARE FAIL"
+needs   = ["$build/12_final.def", "$build/12_final.v", "$build/reports/used_spares.txt", "$start/12_final.def",
+           "$start/12_final.v", "$start/reports/spare_cells.txt"]
+
+[[fault]]
+name    = "wm_done_set_inverted"
+build   = "python3 tests/faults/invert_spare_gate.py $build/12_final.v spare_c53_aoi22_0"
+command = "make LEVEL=kpn_c5_mo1 -o $build/12_final.def -o $build/synth/kpn_top.v equiv-final BUILD=$build"
+says    = "EQUIV FAIL"
+needs   = ["$build/12_final.v", "$build/12_final.def", "$build/synth/kpn_top.v", "$build/synth/stages/*",
+           "$build/reports/register_names.sed"]
+
+[[fault]]
+name  = "new_flop_on_clk_leaf"
+build = "python3 tests/faults/rewire_pin.py $build/12_final.def spare_c12_dff_0 CLK clknet_leaf_37_clk"
+fails = "frozen:clock_tree"
+needs = ["$build/12_final.def", "$start/12_final.def"]
+
+[[fault]]
+name    = "moved_cell_in_gds"
+build   = "mv $build/kpn_top.gds $build/unmoved.gds && python3 tests/faults/move_gds_cell.py $build/unmoved.gds $build/kpn_top.gds"
+command = "make LEVEL=kpn_c5_mo1 -o $build/kpn_top.gds changed-masks BUILD=$build"
+says    = "MASKS FAIL"
+needs   = ["$build/kpn_top.gds", "$start/kpn_top.gds"]
