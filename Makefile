@@ -381,7 +381,7 @@ $(BUILD)/stamps/mo1_spares: $(BUILD)/mo1_mapped.v FORCE
 $(BUILD)/eco_plan.tcl: $(BUILD)/stamps/mo1_spares
 	python3 $(MO1_DIR)/mo1_plan.py spares --mapped $(BUILD)/mo1_mapped.v --start $(MO1_START_NETLIST) \
 	    --start-def $(MO1_START) --spares $(MO1_SPARES) --plan $@.new --used $(BUILD)/reports/used_spares.txt \
-	    --rename $(BUILD)/reports/register_names.sed \
+	    --rename $(BUILD)/reports/register_names.sed --spare-list $(BUILD)/reports/spare_cells.txt \
 	    --summary $(BUILD)/reports/eco_plan.json > $(BUILD)/logs/mo1_spares.log 2>&1 \
 	    || { cat $(BUILD)/logs/mo1_spares.log; exit 1; }
 	mv $@.new $@
@@ -547,7 +547,7 @@ views: $(BUILD)/kpn_top.gds
 	    done; \
 	done
 	cp $(BUILD)/kpn_top.gds $(VIEWS_DIR)/kpn_top.gds
-	$(if $(filter $(LEVEL),$(SP_LEVEL)),cp $(BUILD)/reports/spare_cells.txt $(VIEWS_DIR)/spare_cells.txt)
+	$(if $(filter $(LEVEL),$(SP_LEVEL) $(MO1_LEVEL)),cp $(BUILD)/reports/spare_cells.txt $(VIEWS_DIR)/spare_cells.txt)
 	@echo "views $$(( $$(date +%s) - $$(cat $(BUILD)/logs/views.start) )) s" >> $(BUILD)/logs/times.txt
 
 # Each Liberty view and each standalone SDC read once in a fresh timer
@@ -778,13 +778,18 @@ ci-level:
 	$(MAKE) equiv-synth
 endif
 
-# Every level is rebuilt and signed off. Every check runs, and the target
-# fails at the end if any of them failed. SIGNOFF_JOBS levels run side by
-# side, each with THREADS; the ECO level waits for its base level, whose
-# database it starts from.
-SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 1
-SIGNOFF_LEVELS := $(addprefix signoff-of-,$(LEVELS))
+# Every level is rebuilt and signed off in one run. Every check runs, and the
+# target fails at the end if any of them failed. The databases are built
+# first, the chain from kpn_c5 to kpn_c5_mo1 in its order, since each of its
+# levels starts from the one before; a level's sign-off starts as soon as its
+# own database exists. SIGNOFF_JOBS builds and sign-offs run side by side,
+# each with THREADS.
+SIGNOFF_ARGS   ?=
+SIGNOFF_JOBS   ?= 1
+SIGNOFF_CHAIN  := kpn_c5 $(ECO_LEVEL) $(LP_LEVEL) $(SP_LEVEL) $(MO1_LEVEL)
+SIGNOFF_ORDER  := $(filter $(SIGNOFF_CHAIN),$(LEVELS)) $(filter-out $(SIGNOFF_CHAIN),$(LEVELS))
+SIGNOFF_LEVELS := $(addprefix signoff-of-,$(SIGNOFF_ORDER))
+DATABASES      := $(addprefix database-of-,$(LEVELS))
 
 signoff:
 	rm -rf build/signoff/status
@@ -798,30 +803,41 @@ signoff:
 	$(MAKE) unit || status=1; \
 	exit $$status
 
-.PHONY: $(SIGNOFF_LEVELS)
-$(SIGNOFF_LEVELS): signoff-of-%:
+.PHONY: $(SIGNOFF_LEVELS) $(DATABASES)
+$(DATABASES): database-of-%:
 	@mkdir -p build/signoff/status
-	if $(MAKE) signoff-level LEVEL=$*; then result=passed; else result=FAILED; fi; \
+	$(MAKE) LEVEL=$* final views
+
+database-of-$(ECO_LEVEL): $(filter database-of-$(ECO_BASE),$(DATABASES))
+database-of-$(LP_LEVEL):  $(filter database-of-$(ECO_LEVEL),$(DATABASES))
+database-of-$(SP_LEVEL):  $(filter database-of-$(LP_LEVEL),$(DATABASES))
+database-of-$(MO1_LEVEL): $(filter database-of-$(SP_LEVEL),$(DATABASES))
+
+$(SIGNOFF_LEVELS): signoff-of-%: database-of-%
+	if $(MAKE) signoff-level LEVEL=$* SIGNOFF_BUILT=1; then result=passed; else result=FAILED; fi; \
 	echo $$result > build/signoff/status/$*
 
-signoff-of-$(ECO_LEVEL): $(filter signoff-of-$(ECO_BASE),$(SIGNOFF_LEVELS))
-signoff-of-$(LP_LEVEL): $(filter signoff-of-$(ECO_LEVEL),$(SIGNOFF_LEVELS))
-signoff-of-$(SP_LEVEL): $(filter signoff-of-$(LP_LEVEL),$(SIGNOFF_LEVELS))
-signoff-of-$(MO1_LEVEL): $(filter signoff-of-$(SP_LEVEL),$(SIGNOFF_LEVELS))
+# Once the database is built, the checks take it as it is: the final DEF, the
+# GDS, the reference netlist and the patched sources are not checked against
+# their inputs again, so that no two makes rewrite one stamp at once.
+ifneq ($(SIGNOFF_BUILT),)
+AS_BUILT := -o $(BUILD)/12_final.def -o $(BUILD)/kpn_top.gds -o $(SYNTH_DIR)/kpn_top.v \
+            -o $(ECO_SRC)/applied -o $(MO1_SRC)/applied
+endif
 
-signoff-level: final views
+signoff-level: $(if $(SIGNOFF_BUILT),,final views)
 	status=0; \
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --out build/signoff/$(LEVEL) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/12_final.def || status=1; \
-	$(MAKE) equiv-final || status=1; \
-	$(MAKE) vt-mix || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) stall-report || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) reset-x || status=1; \
-	$(if $(filter $(LEVEL),$(LP_LEVEL)),$(MAKE) recovery-report || status=1;) \
-	$(if $(filter $(LEVEL),$(SP_LEVEL) $(MO1_LEVEL)),$(MAKE) spare-report || status=1;) \
-	$(if $(filter $(LEVEL),$(MO1_LEVEL)),$(MAKE) changed-masks || status=1;) \
+	$(MAKE) $(AS_BUILT) check-floorplan CHECK_DEF=$(BUILD)/12_final.def || status=1; \
+	$(MAKE) $(AS_BUILT) equiv-final || status=1; \
+	$(MAKE) $(AS_BUILT) vt-mix || status=1; \
+	$(MAKE) $(AS_BUILT) clock-report || status=1; \
+	$(MAKE) $(AS_BUILT) stall-report || status=1; \
+	$(MAKE) $(AS_BUILT) scan-shift || status=1; \
+	$(MAKE) $(AS_BUILT) reset-x || status=1; \
+	$(if $(filter $(LEVEL),$(LP_LEVEL)),$(MAKE) $(AS_BUILT) recovery-report || status=1;) \
+	$(if $(filter $(LEVEL),$(SP_LEVEL) $(MO1_LEVEL)),$(MAKE) $(AS_BUILT) spare-report || status=1;) \
+	$(if $(filter $(LEVEL),$(MO1_LEVEL)),$(MAKE) $(AS_BUILT) changed-masks || status=1;) \
 	echo "LEVEL $(LEVEL): own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 

@@ -404,9 +404,10 @@ M3    The option of clk spares on ungated leaves is   medium    Every clk spare 
 M4    Taking out every fill and decap cell fails      medium    The sign-off's placement comparison and cell        The frozen placement check and cells_added of the
       the placement comparison and floods the added             counts take neither fill nor decap, as at           kpn_c5_sp sign-off (910 added, 0 removed, moved or
       count                                                     kpn_c5_lp; section 20.7 says so                     resized)
-M5    Cut points that exclude the old logic make a    medium    Section 21.3: the changed register's old data-pin   The used-spare list of kpn_c5_mo1 with its gate
-      patch rebuild whole read muxes                            net is a cut point, and the stage fails where a     count; open until the ECO stage is built
-                                                                patch leaves the APB clusters
+M5    Cut points that exclude the old logic make a    medium    Section 21.3: any start net whose simulated words   The patch of kpn_c5_mo1: 15 reference gates
+      patch rebuild whole read muxes                            equal a reference net's is a cut point, the old     between 32 cut points, mapped onto 31 spares;
+                                                                data-pin net included; a patch that outgrows the    the used-spare list; the final-netlist proof
+                                                                APB clusters takes the next nearest spares
 M6    The ECO bench misses the motivating stall case  high      The bench's WM_DONE model is checked on every       The level's bench on the RTL and the final netlist;
       and the reset tests of the requirements                   STATUS read of every run, the weights run (with     the 13 mutants of the new logic; open for the
                                                                 commands held through a long stall) included;       access in the first cycle after each reset

@@ -942,3 +942,131 @@ kpn_c5_eco1's, since no clock cell and no synchronizer flop changed. Against
 kpn_c5_eco1 the two instances save 1.02 mW, 0.62 mW of it leakage. The
 standalone SDCs of section 3.2 were made for this level and read back, the
 largest port-slack gap being 0.09 ps.
+
+13 Spare-cell level
+===================
+
+The level kpn_c5_sp is kpn_c5_lp with 70 clusters of spare cells added in its
+fill (Basilisk-KPN block specification, section 20), so that a later fix can
+be made in the metal layers alone. Every cell of kpn_c5_lp keeps its name,
+place, size and connections but six scan hops of chain 7, and the function,
+registers and software interface are kpn_c5_eco1's. Its views are built by
+``make signoff`` under ``build/kpn_c5_sp/views`` with the same file names as
+kpn_c5_lp's, plus the spare-cell list. The figures come from its record run,
+run record "24 Spare cells and the first metal-only ECO".
+
+13.1 Spare-cell list
+--------------------
+
+views/spare_cells.txt has one line per cell of each cluster, with the
+cluster number, instance, cell, place of the cell's origin in um, row
+orientation, clock and chain position. Each cluster holds two SDFHx1 scan
+flops, two NAND2x1, two NOR2x1, two INVx2, one AOI22x1, one OAI22x1, one
+XOR2x1, one BUFx4 and the TIELOx1 that ties every spare input low, all RVT.
+Every spare output is open. The six flops of the three clusters beside the
+APB unit (clusters 12, 20 and 21) have their clock pins on ungated pclk
+leaves and sit in chain 7; their clock column names the leaf and their chain
+column the position from scan_in[7]. Every other spare flop has its clock
+tied low and is on no chain.
+
+An ECO picks spares from the list nearest first, takes each input it uses off
+the cluster's tie net and joins it to the net it needs, and leaves every
+other spare as it is. A pclk register takes one of the six chained flops,
+whose clock and chain need no change. A clk register takes a tied flop: its
+clock pin then joins a gated leaf of the unit it serves, which adds a clock
+sink, and the flop is stitched into a clk chain, which changes that chain's
+length in the table of section 13.2.
+
+13.2 Scan
+---------
+
+The six chained spare flops lengthen chain 7 by six flops. Each has only an
+inverted output, so the parity of chain 7 is unchanged. Chains 0 to 6 are
+kpn_c5_eco1's.
+
+=====  =====  ======  ==================
+Chain  Clock  Flops   scan_out against
+                      scan_in
+=====  =====  ======  ==================
+0      clk    1,391   inverted
+1      clk    1,392   not inverted
+2      clk    1,392   not inverted
+3      clk    1,392   not inverted
+4      clk    1,426   not inverted
+5      clk    1,392   not inverted
+6      clk    1,392   not inverted
+7      pclk   297     inverted
+=====  =====  ======  ==================
+
+13.3 Timing and power
+---------------------
+
+The level's sign-off figures are given below beside kpn_c5_lp's. Power and
+leakage are at SS on the workload and rest on the SRAMs' typical views, so
+they are estimates.
+
+===================================  ================  ================
+Figure                               kpn_c5_lp         kpn_c5_sp
+===================================  ================  ================
+Setup, func, SS                      +5.1 ps           +4.7 ps
+Hold, func and shift, FF             +18.7 ps          +13.3 ps
+Hold, func, SS                       +50.2 ps          +47.6 ps
+pclk skew, SS                        9.6 ps or less    9.6 ps
+Leakage, one instance                1.039 mW          1.040 mW
+Power, one instance                  31.62 mW          31.62 mW
+Static IR drop (estimate)            0.66%, 4.16 mV    0.66%, 4.16 mV
+Cells added                          --                910
+===================================  ================  ================
+
+Hold at FF falls to +13.3 ps on a new scan hop from an APB spare flop into
+chain 7. The 910 spare and tie cells add 1.3 uW of leakage. An ISP that
+swaps kpn_c5_lp for kpn_c5_sp swaps the Liberty views, netlist, SPEF, GDS and
+standalone SDCs and keeps its floorplan, pins, clocks, constraints and
+software; its scan pattern generation takes the chain 7 length above.
+
+14 Metal-only ECO: weight-command completion event
+==================================================
+
+The level kpn_c5_mo1 adds STATUS.WM_DONE, CTRL.WM_IRQ_EN and ID 0x4B504E03
+(Basilisk-KPN interface, section 5.2) to kpn_c5_sp by rewiring 33 of its
+spare cells (block specification, section 21). No cell is added, removed,
+moved or resized, so its base layers are kpn_c5_sp's and a wafer held after
+kpn_c5_sp's base layers can be finished with new metal masks.
+
+14.1 Registers
+--------------
+
+The ECO gives the reference netlist's two new registers to two chained APB
+spare flops and changes the next-state logic of three registers, as listed
+below. Software that polls WM_BUSY works unchanged; software that uses
+WM_DONE must check ID 0x4B504E03 first, since the other levels read the bit
+as 0.
+
+==============================  ==================  =============================
+Register                        Flop                Change
+==============================  ==================  =============================
+u_apb.wm_done_q (STATUS bit 3)  spare_c12_dff_0     new, chain 7 position of the
+                                                    spare
+u_apb.ctrl_q[3] (CTRL bit 3)    spare_c12_dff_1     new, the same
+u_apb.irq_q                     kept                next state takes both new bits
+u_apb.prdata_q[0]               kept                ID bit 0 reads 1
+u_apb.prdata_q[3]               kept                STATUS and CTRL bit 3 read back
+==============================  ==================  =============================
+
+14.2 Masks
+----------
+
+The GDS of kpn_c5_sp and kpn_c5_mo1 differ on V1, M2 to M7 and the vias V2
+to V6 alone, twelve masks, all inside the region of the used spares and the
+APB unit. Every base layer, M1 included, and M8, M9 and their vias are
+identical (``make changed-masks LEVEL=kpn_c5_mo1``). The scan chains, their
+lengths and parities, the clock tree and the pins are kpn_c5_sp's.
+
+14.3 Views
+----------
+
+The Liberty views, netlist, SPEF, GDS and standalone SDCs are the level's
+own. Its views/spare_cells.txt is kpn_c5_sp's list with a last column, use,
+which reads free for a spare that the ECO left as it was and names the role
+of each of the 33 used spares (a register, or the patch gate it stands for).
+A later ECO takes only free spares.

@@ -2436,9 +2436,12 @@ list against the reference netlist.
 ---------------
 
 1. The reference netlist and kpn_c5_sp's final netlist are simulated side by
-   side from equal random register states and inputs. The registers whose
-   next state differs are the changed ones; the stage fails if they are not
-   those of the list.
+   side from equal random register states and inputs (2,048 patterns, in
+   segments of different densities of ones, with scan held off). The stage
+   fails where a register outside the list differs, or where the list and the
+   two netlists disagree on which registers are new. A listed register whose
+   difference is too rare for the patterns (prdata_q[3], which needs a STATUS
+   or CTRL read with a new bit set) is left to the proof.
 2. For each changed register, the reference cone is cut at the nets that have
    an equal net (by simulation, then by proof) in the start netlist, and at
    register outputs and ports. The changed register's old data-pin net is a
@@ -2449,8 +2452,11 @@ list against the reference netlist.
    free spare of its kind, nearest first, counted from the register end. A
    new register takes a free APB spare flop; where the reference register
    sits behind a clock gate, its enable is built into the data pin as a hold
-   term, since the spare's leaf is ungated. The stage fails where a patch
-   needs spares outside the three APB clusters.
+   term, since the spare's leaf is ungated. The patch is mapped by synthesis
+   with every cell but the spare kinds marked dont-use, and a gate takes the
+   nearest free spare of its kind to the cells it drives, so that a patch
+   larger than the APB clusters spills into the next clusters. The pclk
+   paths have about 10 ns, so a spare 50 um away costs no timing.
 3. The data pins of the changed registers are cut from their old nets, the
    used spares' inputs are taken off their tie nets and joined to the cut
    points, and the old cone of a changed register stays in place with its

@@ -123,10 +123,12 @@ build = "sed -i 's/- spare_c12_nand2_0 NAND2x1_ASAP7_75t_R /- spare_c12_nand2_0 
 fails = "frozen:base_layers"
 needs = ["$build/12_final.def", "$start/12_final.def"]
 
+# The goal cells_added fails on it too, but a goal cannot be named as the
+# check that catches a fault; base_layers counts the added cell.
 [[fault]]
 name  = "buffer_added"
 build = "python3 tests/faults/add_buffer.py $build/12_final.def spare_c12_nand2_0"
-fails = "goals"
+fails = "frozen:base_layers"
 needs = ["$build/12_final.def", "$start/12_final.def"]
 
 [[fault]]

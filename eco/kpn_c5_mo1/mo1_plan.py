@@ -371,6 +371,15 @@ def assign_spares(args):
             if entry["kind"] == "new":
                 name = reference_names[entry["register"]].replace("$", "\\$")
                 out.write(f"s/^\\( *SDFH[A-Za-z0-9_]* \\){entry['instance']} (/\\1\\\\{name}  (/\n")
+    # The level's own spare list, each used spare marked with its role
+    roles = {name: role for name, role in used}
+    lines = open(args.spares).read().splitlines()
+    with open(args.spare_list, "w") as out:
+        out.write(lines[0] + " use\n")
+        for line in lines[1:]:
+            name = line.split()[1]
+            role = roles.get(name, "free").replace(" ", ":")
+            out.write(f"{line} {role}\n")
     summary["used"] = [name for name, _ in used]
     summary["farthest_spare_um"] = round(max(distance.values(), default=0.0), 2)
     json.dump(summary, open(args.summary, "w"), indent=1)
@@ -393,6 +402,7 @@ def main():
     parser.add_argument("--plan")
     parser.add_argument("--used")
     parser.add_argument("--rename")
+    parser.add_argument("--spare-list")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
     try:
