@@ -199,6 +199,34 @@ Static IR drop, estimate   0.66% (4.16 mV)           0.66% (4.16 mV)           s
 Planted faults             12 of 12                  16 of 16                  sign-off faults
 =========================  ========================  ========================  =========================
 
+3.3 Spare-cell and metal-only ECO levels
+----------------------------------------
+
+The figures of kpn_c5_sp and kpn_c5_mo1 come from their record runs (run
+record 24) and are given below beside kpn_c5_lp's. kpn_c5_sp holds 910 spare
+and tie cells in 70 clusters in kpn_c5_lp's fill (integration notes, section
+13), and kpn_c5_mo1 adds STATUS.WM_DONE, CTRL.WM_IRQ_EN and ID 0x4B504E03 by
+rewiring 33 of them (section 14). Neither level has been through a release
+run, so neither is part of a release yet.
+
+=========================  ==================  ==================  ==================  =========================
+Figure                     kpn_c5_lp           kpn_c5_sp           kpn_c5_mo1          Source
+=========================  ==================  ==================  ==================  =========================
+Setup WNS, func SS         +5.1 ps, TNS 0      +4.7 ps, TNS 0      +4.5 ps, TNS 0      sign-off slack
+Hold WNS, FF               +18.7 ps            +13.3 ps            +13.3 ps            sign-off slack
+Hold WNS, SS               +50.2 ps            +47.6 ps            +47.6 ps            sign-off slack
+Leakage (goal 1.05 mW)     1.039 mW            1.040 mW            1.040 mW            sign-off power
+Power (goal 31.8 mW)       31.62 mW            31.62 mW            31.62 mW            sign-off power
+Cells added                0                   910 (goal 1,300)    0 (goal 0)          sign-off frozen
+Moved, removed, resized    0, 0, 12,550        0, 0, 0             0, 0, 0             sign-off frozen
+Changed masks              --                  --                  V1, M2 to M7,       changed-mask comparison
+                                                                   V2 to V6
+Reach to a whole cluster   --                  19.25 um at most    as kpn_c5_sp        spare report
+Registers                  10,068              10,068              10,070              sign-off size
+Final netlist proof        1,327 points        1,327 points        1,327 points        final-netlist equivalence
+Planted faults             16 of 16            9 of 9              9 of 9              sign-off faults
+=========================  ==================  ==================  ==================  =========================
+
 4 Hand-off views
 ================
 
@@ -267,6 +295,19 @@ Limits of the checks, as the sign-off command reported them:
 - The crossing of rst_n in shift mode is listed with a reason and not verified.
 
 Known weaknesses:
+
+- kpn_c5_sp and kpn_c5_mo1 have passed their own record runs but no release
+  run. The spares' reach is judged on the legal places, which the router's
+  legalizer chooses, so the cluster count (70) can change with any change of
+  kpn_c5_lp's wiring. Every clk spare flop has a tied clock, so a clk ECO
+  adds one listed clock sink per flop it uses (run record 24).
+- At kpn_c5_mo1 the random simulation that finds the changed registers never
+  reached the rare condition that changes u_apb.prdata_q[3] (a STATUS or CTRL
+  read with a new bit set); the final-netlist proof covers it. The proof
+  pairs the two new registers with their spare flops by the ECO's own list.
+- The planted buffer at kpn_c5_mo1 is caught by the frozen base layers, not
+  by the cells_added goal, since the sign-off takes no goal as a fault's
+  check.
 
 - At kpn_c5_lp setup is +5.1 ps at SS, since the recovery spends every path's
   slack down to a 5 ps floor. The 2,557 SLVT cells left lie on paths with

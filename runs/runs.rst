@@ -49,6 +49,8 @@ Run   Level        Record                      Stage         WNS (ps)   TNS (ps)
 23    kpn_c5_1g05  23_release_1_4.rst          sign-off      +11.3      0         +23.2      2           0           20,065
 23    kpn_c5_eco1  23_release_1_4.rst          sign-off      +17.0      0         +18.7      n/a         0           19,932
 23    kpn_c5_lp    23_release_1_4.rst          sign-off      +5.1       0         +18.7      n/a         0           19,932
+24    kpn_c5_sp    24_spare_metal_eco.rst      sign-off      +4.7       0         +13.3      n/a         0           20,059
+24    kpn_c5_mo1   24_spare_metal_eco.rst      sign-off      +4.5       0         +13.3      n/a         0           20,059
 ====  ===========  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
 
 Runs 01 to 03 had the five-column RTL and runs 04 to 10 the four-column
@@ -78,4 +80,7 @@ of its own. The recovery level kpn_c5_lp keeps every wire of kpn_c5_eco1,
 so it has no overflow figure and run 21 no router's check; its run 21
 figures are the flow's final timing on the sign-off's extraction. Run 23 is
 the release 1.4 run of the five levels from a clean clone, which rebuilt
-kpn_c5_lp's recovery from an empty folder.
+kpn_c5_lp's recovery from an empty folder. The spare-cell level kpn_c5_sp
+and the metal-only ECO kpn_c5_mo1 route only their touched nets
+incrementally on their start databases, so they have no overflow figure; the
+DRC count of run 24 is the router's own check after the incremental route.

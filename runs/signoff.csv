@@ -90,6 +90,24 @@ kpn_c5_lp,setup_slack_ns,0.005142
 kpn_c5_lp,synth_cells,59834
 kpn_c5_lp,timed_endpoints,52189
 kpn_c5_lp,wire_length_um,408625
+kpn_c5_mo1,bench_array_columns,5
+kpn_c5_mo1,bench_latency_spread,0
+kpn_c5_mo1,bench_tile_cycles,4096
+kpn_c5_mo1,bench_tile_latency,1576
+kpn_c5_mo1,cell_area_um2,10859.2
+kpn_c5_mo1,core_area_um2,32679
+kpn_c5_mo1,cycles_per_pixel_times_columns,20
+kpn_c5_mo1,die_area_um2,34303.8
+kpn_c5_mo1,excepted_endpoints,21168
+kpn_c5_mo1,exceptions,18
+kpn_c5_mo1,hold_slack_ns,0.013286
+kpn_c5_mo1,max_delays_ns,11
+kpn_c5_mo1,period_ns,1
+kpn_c5_mo1,power_mw,31.6246
+kpn_c5_mo1,setup_slack_ns,0.004491
+kpn_c5_mo1,synth_cells,60344
+kpn_c5_mo1,timed_endpoints,52211
+kpn_c5_mo1,wire_length_um,410859
 kpn_c5_sp,bench_array_columns,5
 kpn_c5_sp,bench_latency_spread,0
 kpn_c5_sp,bench_tile_cycles,4096

@@ -16,6 +16,11 @@ kpn_c5_eco1 is kpn_c5 with a sticky status bit, STATUS.START_SLIP, that tells
 the ISP when a tile's output started late, added by a functional ECO on
 kpn_c5's routed database. kpn_c5_lp is kpn_c5_eco1 with 12,550 logic cells stepped to a
 higher threshold voltage on its routed database, for 23% less leakage.
+kpn_c5_sp is kpn_c5_lp with 910 spare cells in 70 clusters added in its
+fill, so that later fixes can be made in the metal layers alone, and
+kpn_c5_mo1 is the first such fix: a weight-command completion event,
+STATUS.WM_DONE with its interrupt enable, made from 33 of those spares and
+new wiring on V1 to M7, every base layer unchanged.
 
 ![Routed layout of kpn](runs/signoff_layout.png)
 
@@ -41,34 +46,38 @@ from its record run in the working copy of commit 59bdbf0
 (`runs/22_lp_record.rst`), on the layout of run record 21. The release 1.4
 run of `make signoff SIGNOFF_ARGS=--release` on commit bb08649 rebuilt the
 five layouts, each final DEF byte for byte as released or recorded, and
-judged the five levels (`runs/23_release_1_4.rst`).
+judged the five levels (`runs/23_release_1_4.rst`). The kpn_c5_sp and
+kpn_c5_mo1 figures come from their record runs in the working copies of
+commits 32b7ef1 and 0f9d6fe, on the layouts built from commits 83bb6b3 and
+ac5dd80 (`runs/24_spare_metal_eco.rst`); neither level has been through a
+release run yet.
 Setup is at SS with 30 ps of uncertainty and 5% derates, hold at FF and SS
 with 10 ps. Figures that rest on the SRAMs' typical-only timing and power
 views are estimates.
 
-| Target | Specification | kpn (4 columns) | kpn_c5 (5 columns) | kpn_c5_1g05 (5 columns, 0.95 ns) | kpn_c5_eco1 (ECO on kpn_c5) | kpn_c5_lp (recovery of kpn_c5_eco1) | Source |
-|---|---|---|---|---|---|---|---|
-| Core clock | 1.0 GHz (kpn_c5_1g05: 0.95 ns) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +12.8 ps, TNS 0 (func, SS) | setup WNS +17.0 ps, TNS 0 (func, SS) | setup WNS +11.3 ps, TNS 0 (func, SS) | setup WNS +17.0 ps, TNS 0 (func, SS) | setup WNS +5.1 ps, TNS 0 (func, SS) | sign-off slack |
-| Hold | met at FF, 10 ps uncertainty | +24.0 ps func, +18.8 ps shift (FF); +50.4 ps func (SS) | +23.7 ps func, +19.9 ps shift (FF); +47.7 ps func (SS) | +23.7 ps func, +23.2 ps shift (FF); +48.6 ps func (SS) | +18.7 ps func and shift (FF); +47.7 ps func (SS) | +18.7 ps func and shift (FF); +50.2 ps func (SS) | sign-off slack |
-| APB clock | 100 MHz, asynchronous to clk | met; 784 crossings, all listed and checked | met; 776 crossings, all listed and checked | met; 776 crossings, all listed and checked | met; 821 crossings, all listed and checked | met; 821 crossings, all listed and checked | sign-off slack, crossings |
-| Port budgets | s_axis 400 ps, m_axis 450 ps, APB 5 ns, shift 5 ns | applied from the mean clock arrival; port skew 13.7 ps | the same; port skew 13.1 ps | the same; port skew 17.2 ps | the same; port skew 13.1 ps | the same; port skew 13.1 ps | sign-off sdc, clocks |
-| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off slack |
-| Full scan, clock gating | every flop scanned, clock gates throughout | 9,500 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | 10,068 flops in 8 chains (chain 4 1,426, chain 7 291); shift through every chain passes | kpn_c5_eco1's chains; shift through every chain passes | scan shift simulation, floorplan and scan check |
-| Outline | 1.6:1, long west to east, 54% at freeze; kpn_c5_1g05 in kpn_c5's outline | core 226.26 x 140.40 um, die 33,370 um2 (goal at most 33,370); 54.2% at the start | core 229.23 x 142.56 um, die 34,304 um2 (goal at most 34,304); 54.3% at the start | kpn_c5's core and die, 34,304 um2 (goal at most 34,304); 55.0% at the start | kpn_c5's die kept (frozen outline, pins, placement, clock tree, M8 and M9); 276 cells added (goal at most 440), 22 removed, 0 moved | kpn_c5_eco1's die kept (frozen ports, pins, outline, placement, clock tree, logic, M8 and M9); 12,550 cells resized, 0 moved, added or removed | floorplan check, sign-off goals |
-| Layers | signals to M7, M8 and M9 for power | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7, kpn_c5_eco1's wires | sign-off routing, floorplan check |
-| Static IR drop | within 2.5% per rail | 1.00% (6.33 mV), estimate | 0.66% (4.16 mV), estimate | 0.70% (4.41 mV), estimate | 0.66% (4.16 mV), estimate | 0.66% (4.16 mV), estimate | sign-off ir |
-| Vt mix | SLVT at most 25% of cells | SLVT 9.5%, LVT 18.4%, RVT 72.1% | SLVT 9.9%, LVT 19.1%, RVT 71.0% | SLVT 11.5%, LVT 20.3%, RVT 68.2% | SLVT 9.9% | SLVT 3.5%, LVT 12.2%, RVT 84.4% | Vt mix check |
-| Throughput | 20/C cycles per pixel at an accepted C (4 to 6) | 5,120 cycles per tile, 20.0; 200 Mpix/s (4K24) | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | 4,096 cycles per tile, 20.0; 263.2 Mpix/s | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | bench workload, sign-off goals |
-| Whole-tile 4K30 frame | kpn_c5_1g05: share at most 1.0 | not a target | 1.0027, not met (finding G1) | 0.9526 | 1.0027, not met (finding G1) | 1.0027, not met (finding G1) | sign-off goals |
-| Constant output start | the same for all tiles and gains | 1,578 cycles after the last input beat, spread 0 | 1,576 cycles, spread 0 | 1,576 cycles, spread 0 | 1,576 cycles, spread 0; STATUS.START_SLIP set exactly for tiles that start later | 1,576 cycles, spread 0; STATUS.START_SLIP as kpn_c5_eco1 | bench paced, sign-off goals |
-| Logit to output | at most 22 cycles | 21 (20 to the kernel-apply register, 1 in the output stage) | 21 | 21 (19.95 ns) | 21 | 21 | softmax unit bench |
-| Backpressure | no beat lost or repeated, bit-exact | passes on two random seeds and a downstream that waits for tvalid | the same | the same | the same | the same | bench backpressure, lazy_ready |
-| Stall path | one cycle, no multicycle exception | worst setup from the ready flop +144.6 ps (s_axis_tready), +199.5 ps to clock-gate enables, +336.7 ps to SRAM enables (SS); no exception, whole or in part | +203.7 ps, +261.0 ps, +324.9 ps; no exception | +237.4 ps (s_axis_tready), +188.1 ps (clock-gate enables), +311.4 ps (SRAM enables); no exception | no exception on a path from the ready flop; the slip detector reads no stall | worst setup from the ready flop +79.9 ps (pipeline hold), +109.8 ps to clock-gate enables, +249.9 ps to SRAM enables (SS); no exception | stall report, sign-off slack |
-| Hand-off netlist | equal to the RTL | final netlist proved at all 1,318 compare points | all 1,327 compare points proved | all 1,327 compare points proved | all 1,327 compare points proved against the patched RTL; equal to the reference netlist at all 10,068 registers | all 1,327 compare points proved against the patched RTL; equal to kpn_c5_eco1's reference netlist at all 10,068 registers | final-netlist equivalence |
-| Size | about 50,000 cells (estimate); five columns at most 126,000 | 55,614 cells after synthesis | 58,509 cells after synthesis | 61,844 cells after synthesis | 59,834 cells after synthesis of the patched RTL | 59,834 cells after synthesis (kpn_c5_eco1's netlist) | sign-off size |
-| Power | no target | 31.3 mW on the workload, 23.2 mW of it in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | 33.3 mW, 24.0 mW in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | 31.6 mW (goal at most 31.8), 23.2 mW in the macros, estimate | sign-off power |
-| Leakage | kpn_c5_lp: at most 1.05 mW at SS on the workload | not a target | not a target | not a target | 1.347 mW, estimate | 1.039 mW, estimate | sign-off power |
-| Clock tree | budgets of the specification | clk insertion 216 to 246 ps, skew 30 ps (SS); 126 to 145 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 239 to 267 ps, 28 ps (SS); 136 to 153 ps, 17 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | clock report |
+| Target | Specification | kpn (4 columns) | kpn_c5 (5 columns) | kpn_c5_1g05 (5 columns, 0.95 ns) | kpn_c5_eco1 (ECO on kpn_c5) | kpn_c5_lp (recovery of kpn_c5_eco1) | kpn_c5_sp (spares in kpn_c5_lp) | kpn_c5_mo1 (metal-only ECO on kpn_c5_sp) | Source |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock | 1.0 GHz (kpn_c5_1g05: 0.95 ns) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +12.8 ps, TNS 0 (func, SS) | setup WNS +17.0 ps, TNS 0 (func, SS) | setup WNS +11.3 ps, TNS 0 (func, SS) | setup WNS +17.0 ps, TNS 0 (func, SS) | setup WNS +5.1 ps, TNS 0 (func, SS) | setup WNS +4.7 ps, TNS 0 (func, SS) | setup WNS +4.5 ps, TNS 0 (func, SS) | sign-off slack |
+| Hold | met at FF, 10 ps uncertainty | +24.0 ps func, +18.8 ps shift (FF); +50.4 ps func (SS) | +23.7 ps func, +19.9 ps shift (FF); +47.7 ps func (SS) | +23.7 ps func, +23.2 ps shift (FF); +48.6 ps func (SS) | +18.7 ps func and shift (FF); +47.7 ps func (SS) | +18.7 ps func and shift (FF); +50.2 ps func (SS) | +13.3 ps func and shift (FF); +47.6 ps func (SS) | +13.3 ps func and shift (FF); +47.6 ps func (SS) | sign-off slack |
+| APB clock | 100 MHz, asynchronous to clk | met; 784 crossings, all listed and checked | met; 776 crossings, all listed and checked | met; 776 crossings, all listed and checked | met; 821 crossings, all listed and checked | met; 821 crossings, all listed and checked | met; 821 crossings, all listed and checked | met; 824 crossings, all listed and checked | sign-off slack, crossings |
+| Port budgets | s_axis 400 ps, m_axis 450 ps, APB 5 ns, shift 5 ns | applied from the mean clock arrival; port skew 13.7 ps | the same; port skew 13.1 ps | the same; port skew 17.2 ps | the same; port skew 13.1 ps | the same; port skew 13.1 ps | the same; port skew 13.1 ps | the same; port skew 13.1 ps | sign-off sdc, clocks |
+| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off slack |
+| Full scan, clock gating | every flop scanned, clock gates throughout | 9,500 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | 10,034 flops in 8 chains; shift through every chain passes | 10,068 flops in 8 chains (chain 4 1,426, chain 7 291); shift through every chain passes | kpn_c5_eco1's chains; shift through every chain passes | 10,074 flops in 8 chains (chain 7 297, with six APB spares), 134 spare flops with tied clocks off the chains; shift through every chain passes | kpn_c5_sp's chains, WM_DONE and WM_IRQ_EN on two of chain 7's spares; shift through every chain passes | scan shift simulation, floorplan and scan check |
+| Outline | 1.6:1, long west to east, 54% at freeze; kpn_c5_1g05 in kpn_c5's outline | core 226.26 x 140.40 um, die 33,370 um2 (goal at most 33,370); 54.2% at the start | core 229.23 x 142.56 um, die 34,304 um2 (goal at most 34,304); 54.3% at the start | kpn_c5's core and die, 34,304 um2 (goal at most 34,304); 55.0% at the start | kpn_c5's die kept (frozen outline, pins, placement, clock tree, M8 and M9); 276 cells added (goal at most 440), 22 removed, 0 moved | kpn_c5_eco1's die kept (frozen ports, pins, outline, placement, clock tree, logic, M8 and M9); 12,550 cells resized, 0 moved, added or removed | kpn_c5_lp's die kept (frozen ports, pins, outline, placement, clock tree and logic but the listed spare flops and six scan hops, M8 and M9); 910 cells added (goal at most 1,300), 0 moved, removed or resized | kpn_c5_sp's cells kept (frozen base layers, placement, clock tree with no except entry, M8 and M9); 0 cells added, removed, moved or resized | floorplan check, sign-off goals |
+| Layers | signals to M7, M8 and M9 for power | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7 | signal wiring on M2 to M7, kpn_c5_eco1's wires | signal wiring on M2 to M7 | signal wiring on M2 to M7; the ECO changes V1, M2 to M7 and V2 to V6 alone, every base layer identical | sign-off routing, floorplan check |
+| Static IR drop | within 2.5% per rail | 1.00% (6.33 mV), estimate | 0.66% (4.16 mV), estimate | 0.70% (4.41 mV), estimate | 0.66% (4.16 mV), estimate | 0.66% (4.16 mV), estimate | 0.66% (4.16 mV), estimate | 0.66% (4.16 mV), estimate | sign-off ir |
+| Vt mix | SLVT at most 25% of cells | SLVT 9.5%, LVT 18.4%, RVT 72.1% | SLVT 9.9%, LVT 19.1%, RVT 71.0% | SLVT 11.5%, LVT 20.3%, RVT 68.2% | SLVT 9.9% | SLVT 3.5%, LVT 12.2%, RVT 84.4% | SLVT 3.4%, spares all RVT | SLVT 3.4% | Vt mix check |
+| Throughput | 20/C cycles per pixel at an accepted C (4 to 6) | 5,120 cycles per tile, 20.0; 200 Mpix/s (4K24) | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | 4,096 cycles per tile, 20.0; 263.2 Mpix/s | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | 4,096 cycles per tile, 20.0; 250 Mpix/s (4K30) | bench workload, sign-off goals |
+| Whole-tile 4K30 frame | kpn_c5_1g05: share at most 1.0 | not a target | 1.0027, not met (finding G1) | 0.9526 | 1.0027, not met (finding G1) | 1.0027, not met (finding G1) | 1.0027, not met (finding G1) | 1.0027, not met (finding G1) | sign-off goals |
+| Constant output start | the same for all tiles and gains | 1,578 cycles after the last input beat, spread 0 | 1,576 cycles, spread 0 | 1,576 cycles, spread 0 | 1,576 cycles, spread 0; STATUS.START_SLIP set exactly for tiles that start later | 1,576 cycles, spread 0; STATUS.START_SLIP as kpn_c5_eco1 | 1,576 cycles, spread 0; STATUS.START_SLIP as kpn_c5_eco1 | 1,576 cycles, spread 0; STATUS.START_SLIP as kpn_c5_eco1, STATUS.WM_DONE set as WM_BUSY falls | bench paced, sign-off goals |
+| Logit to output | at most 22 cycles | 21 (20 to the kernel-apply register, 1 in the output stage) | 21 | 21 (19.95 ns) | 21 | 21 | 21 | 21 | softmax unit bench |
+| Backpressure | no beat lost or repeated, bit-exact | passes on two random seeds and a downstream that waits for tvalid | the same | the same | the same | the same | the same | the same | bench backpressure, lazy_ready |
+| Stall path | one cycle, no multicycle exception | worst setup from the ready flop +144.6 ps (s_axis_tready), +199.5 ps to clock-gate enables, +336.7 ps to SRAM enables (SS); no exception, whole or in part | +203.7 ps, +261.0 ps, +324.9 ps; no exception | +237.4 ps (s_axis_tready), +188.1 ps (clock-gate enables), +311.4 ps (SRAM enables); no exception | no exception on a path from the ready flop; the slip detector reads no stall | worst setup from the ready flop +79.9 ps (pipeline hold), +109.8 ps to clock-gate enables, +249.9 ps to SRAM enables (SS); no exception | worst setup from the ready flop +79.9 ps (pipeline hold), +109.2 ps to clock-gate enables, +249.9 ps to SRAM enables (SS); no exception | see the run record | stall report, sign-off slack |
+| Hand-off netlist | equal to the RTL | final netlist proved at all 1,318 compare points | all 1,327 compare points proved | all 1,327 compare points proved | all 1,327 compare points proved against the patched RTL; equal to the reference netlist at all 10,068 registers | all 1,327 compare points proved against the patched RTL; equal to kpn_c5_eco1's reference netlist at all 10,068 registers | all 1,327 compare points proved against kpn_c5_eco1's patched RTL | all 1,327 compare points proved against its own patched RTL, the spare flops named as the reference registers by the ECO's list | final-netlist equivalence |
+| Size | about 50,000 cells (estimate); five columns at most 126,000 | 55,614 cells after synthesis | 58,509 cells after synthesis | 61,844 cells after synthesis | 59,834 cells after synthesis of the patched RTL | 59,834 cells after synthesis (kpn_c5_eco1's netlist) | 59,834 cells after synthesis (kpn_c5_eco1's netlist), 910 spare and tie cells added | 60,344 cells after synthesis of its patched RTL; 33 spares used | sign-off size |
+| Power | no target | 31.3 mW on the workload, 23.2 mW of it in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | 33.3 mW, 24.0 mW in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | 31.6 mW (goal at most 31.8), 23.2 mW in the macros, estimate | 31.6 mW (goal at most 31.8), 23.2 mW in the macros, estimate | 31.6 mW (goal at most 31.8), 23.2 mW in the macros, estimate | sign-off power |
+| Leakage | kpn_c5_lp: at most 1.05 mW at SS on the workload | not a target | not a target | not a target | 1.347 mW, estimate | 1.039 mW, estimate | 1.040 mW (goal at most 1.05), estimate | 1.040 mW (goal at most 1.05), estimate | sign-off power |
+| Clock tree | budgets of the specification | clk insertion 216 to 246 ps, skew 30 ps (SS); 126 to 145 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 239 to 267 ps, 28 ps (SS); 136 to 153 ps, 17 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 233 to 262 ps, 29 ps (SS); 133 to 153 ps, 19 ps (FF) | clock report |
 
 The three grades, the ECO level and the recovery level are signed off: the
 release 1.4 run ended with SIGNOFF PASS at each of the five levels, with the
@@ -81,6 +90,15 @@ after the run by the script of `make digests`, which leaves out the writer's
 date stamps; release 1.3's GDS files were not kept, so those of the four
 released levels were compared with GDS streamed from the same DEFs by the
 same script (`runs/23_release_1_4.rst`).
+
+kpn_c5_sp and kpn_c5_mo1 are not yet signed off as the requirements define
+it. kpn_c5_sp passed its second sign-off run with the record judged and
+every planted fault caught, and every check of the project's own passed on
+the same build. kpn_c5_mo1 passed every check of its first sign-off run but
+the planted faults, where one fault named a check that the sign-off refuses
+(fixed since), and every own check run on it passed
+(`runs/24_spare_metal_eco.rst`). The one `make signoff` run of all seven
+levels that release 1.5 needs has not been made.
 
 Coverage is 100% of lines and 98.9% of branches at both widths. The mutation
 check caught 30 of 30 mutants at kpn and 29 of 30 at both five-column levels,
@@ -155,7 +173,27 @@ again. Its sign-off configuration holds the layout to kpn_c5_eco1's under
 `[frozen]`, logic included. CI runs its lock and design checks and its early
 sign-off on the ECO level's final database. The recovery's rounds take 43
 minutes at 8 threads (run record 21), so its own layout and sign-off run in
-`make signoff` alone. With the level added, CI on a clean clone of commit
+`make signoff` alone. Its timing sessions take two threads each, a count set
+in the level's settings: with THREADS=12 the rounds gave release 1.4's step
+list byte for byte (run record 24).
+
+The spare-cell level kpn_c5_sp (specification section 20, design review
+section 8) places clusters of spare cells in kpn_c5_lp's fill with a script
+in `eco/kpn_c5_sp/`, on a staggered grid with clusters added until no logic
+cell lies farther than 20 um from a whole cluster after legalization; it
+ties every spare input, hangs the six spare flops beside the APB unit on
+pclk leaves in chain 7, routes the touched nets and refills. The metal-only
+ECO kpn_c5_mo1 (specification section 21) applies its RTL and bench patches
+after kpn_c5_eco1's; a script in `eco/kpn_c5_mo1/` simulates the reference
+netlist of the patched RTL beside kpn_c5_sp's final netlist, cuts the changed
+cones at start nets that carry the same words, maps the rest onto the spare
+kinds with synthesis and gives each gate the nearest free spare; the layout
+tool then rewires the spares and routes the changed nets, and `make
+changed-masks` lists the masks that differ from kpn_c5_sp's. The two
+levels' layouts need the recovery's rounds, so they are built in `make
+signoff` alone; CI runs their lock and design checks, the mutants of the new
+function, its bench, the proof of its reference netlist and the early
+sign-off of both levels on kpn_c5_eco1's final database. With the level added, CI on a clean clone of commit
 59bdbf0 with an empty HOME took 16.5 minutes, most of it with the machine to
 itself.
 
@@ -176,7 +214,9 @@ catches an exception on part of the stall tree, and the hand-off netlist has
 a full proof. The datasheet in `doc/release.rst` gives the signed-off figures
 of the grades and levels, the hand-off views and what stays open, and
 `doc/integration.rst` describes each view and its limits, with section 9 for
-the five-column grade and section 10 for the speed grade.
+the five-column grade, section 10 for the speed grade and sections 13 and 14
+for the spare-cell and metal-only ECO levels. Release 1.5 of those two levels
+waits for its release run.
 
 ## Documents
 
@@ -193,32 +233,40 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the five levels side by side with four threads each. For kpn, kpn_c5
+It runs the seven levels side by side with four threads each. For kpn, kpn_c5
 and kpn_c5_1g05 it runs the function checks of sign-off (lock, design, bench,
 mutants, coverage), the four-state reset simulation, the flow through
 detailed placement, the floorplan and scan check, the early sign-off on the
 placed DEF and the equivalence proof of the placed netlist against the RTL.
 At kpn_c5_eco1 it
 runs the patch step, the function checks on the patched RTL and the proof of
-the reference netlist, and at kpn_c5_lp the lock and design checks. It then
-builds kpn_c5's route and the ECO, runs the ECO's early sign-off, the proof
-of its final netlist and kpn_c5_lp's early sign-off on that same database,
-and ends with the unit benches at both widths.
+the reference netlist, at kpn_c5_lp and kpn_c5_sp the lock and design
+checks, and at kpn_c5_mo1 its patch step, the function checks on its patched
+RTL, the 13 mutants of the new function (`make mo1-mutants`) and the proof
+of its reference netlist. It then builds kpn_c5's route and the ECO, runs the
+ECO's early sign-off, the proof of its final netlist and the early sign-offs
+of kpn_c5_lp, kpn_c5_sp and kpn_c5_mo1 on that same database, checks that
+STATUS and CTRL bit 3 read as 0 at every level but kpn_c5_mo1 (`make
+new-bits`), and ends with the unit benches at both widths.
 
-`make signoff` rebuilds the five levels from a clean checkout to GDS,
+`make signoff` rebuilds the seven levels from a clean checkout to GDS,
 including the ECO stage on the routed database (scan-enable limits and
 shift-mode hold), the final timing on the sign-off's extraction
 (`build/LEVEL/reports/final_timing.txt`) and the hand-off views under
 `build/LEVEL/views` (GDS,
 LEF, Liberty and SPEF for SS, TT and FF, the routed netlist and a standalone
-SDC for each mode and corner). kpn_c5_eco1 is built on kpn_c5's final
-database and kpn_c5_lp on kpn_c5_eco1's. For each level it runs the whole
-sign-off and then the project's own checks: floorplan and scan, the proof of
-the final netlist, Vt mix, the clock report, the stall report, scan shift
-through every chain, the four-state reset simulation and, at kpn_c5_lp, the
-recovery report; then the unit benches with the logit-to-output latency.
-`make signoff LEVELS=kpn` takes one level, `SIGNOFF_JOBS=2` runs two levels
-side by side, and `SIGNOFF_ARGS=--release` applies the release bars. `make
+SDC for each mode and corner, and at the spare levels the spare-cell list).
+kpn_c5_eco1 is built on kpn_c5's final database, kpn_c5_lp on kpn_c5_eco1's,
+kpn_c5_sp on kpn_c5_lp's and kpn_c5_mo1 on kpn_c5_sp's; these databases are
+built first, in that order, and each level's sign-off starts as soon as its
+own database exists. For each level it runs the whole sign-off and then the
+project's own checks: floorplan and scan, the proof of the final netlist, Vt
+mix, the clock report, the stall report, scan shift through every chain, the
+four-state reset simulation, at kpn_c5_lp the recovery report, at kpn_c5_sp
+and kpn_c5_mo1 the spare report and at kpn_c5_mo1 the changed masks; then the
+unit benches with the logit-to-output latency. `make signoff LEVELS=kpn`
+takes one level, `SIGNOFF_JOBS=2` runs two builds or sign-offs side by side,
+and `SIGNOFF_ARGS=--release` applies the release bars. `make
 views-readback LEVEL=...` reads a level's views back once, and `make
 path-classes LEVEL=...` gives the worst slack of each path class of its final
 layout. `make digests` prints the md5 of each level's final DEF and of its
@@ -252,5 +300,5 @@ OpenROAD flow scripts installation (`$FLOW_HOME/platforms/asap7`).
 | `tools/` | tool-specific scripts and make include |
 | `scripts/` | the project's own layout checks |
 | `signoff/` | sign-off configuration of each level and their locked limits |
-| `designs/` | the design descriptions of the five-column grade, its speed grade and its ECO level |
-| `eco/` | the ECO level's patches and scripts, and the leakage recovery's scripts |
+| `designs/` | the design descriptions of the five-column grade, its speed grade and its ECO levels |
+| `eco/` | the ECO levels' patches and scripts, and the scripts of the leakage recovery and the spare cells |
