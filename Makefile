@@ -791,9 +791,15 @@ SIGNOFF_ORDER  := $(filter $(SIGNOFF_CHAIN),$(LEVELS)) $(filter-out $(SIGNOFF_CH
 SIGNOFF_LEVELS := $(addprefix signoff-of-,$(SIGNOFF_ORDER))
 DATABASES      := $(addprefix database-of-,$(LEVELS))
 
+# The chain's databases come first among the goals, so that make gives the
+# next free job to the chain before any sign-off. In a run that listed them
+# after the sign-offs, three sign-offs held every job for half an hour while
+# kpn_c5_lp's database waited.
+CHAIN_DATABASES := $(addprefix database-of-,$(filter $(SIGNOFF_CHAIN),$(LEVELS)))
+
 signoff:
 	rm -rf build/signoff/status
-	$(MAKE) -k --output-sync=recurse -j $(SIGNOFF_JOBS) $(SIGNOFF_LEVELS) || true
+	$(MAKE) -k --output-sync=recurse -j $(SIGNOFF_JOBS) $(CHAIN_DATABASES) $(SIGNOFF_LEVELS) || true
 	status=0; \
 	for level in $(LEVELS); do \
 	    result=$$(cat build/signoff/status/$$level 2>/dev/null || echo "not run"); \
