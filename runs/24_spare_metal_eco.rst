@@ -201,3 +201,18 @@ SS); the stall report, scan shift, the four-state reset simulation and the
 views read-back were not run on this layout. The two APB spare flops that
 the ECO used are the only chained spares of cluster 12, and the clk spares'
 tied clocks leave a later clk ECO one new clock sink per flop to list.
+
+6 A first run of the seven levels
+=================================
+
+``make signoff THREADS=5 SIGNOFF_JOBS=3 SIGNOFF_ARGS=--release`` was started
+from a clean clone of commit 6c35fd7 with an empty build folder and HOME. It
+built kpn, kpn_c5, kpn_c5_1g05 and kpn_c5_eco1 (kpn_c5_eco1's final timing
++17.0 ps setup at SS and +18.7 ps hold at FF, as released) and was stopped
+after 44 minutes, with no level's sign-off ended, when the shell that ran it
+was restarted. Its peak memory was 33.5 GB. By then the sign-offs of kpn,
+kpn_c5 and kpn_c5_1g05 held all three jobs, and kpn_c5_lp's database, the
+longest step of the chain, had waited since kpn_c5_eco1's was built. make
+signoff now lists the chain's databases first among its goals (commit
+57bd052), so that a free job goes to the chain first. No result of that run
+counts.
