@@ -189,9 +189,10 @@ netlist of the patched RTL beside kpn_c5_sp's final netlist, cuts the changed
 cones at start nets that carry the same words, maps the rest onto the spare
 kinds with synthesis and gives each gate the nearest free spare; the layout
 tool then rewires the spares and routes the changed nets, and `make
-changed-masks` lists the masks that differ from kpn_c5_sp's. The two
-levels' layouts need the recovery's rounds, so they are built in `make
-signoff` alone; CI runs their lock and design checks, the mutants of the new
+changed-masks` lists the masks that differ from kpn_c5_sp's. The spare
+stage took 17 s and the ECO's rewiring 10 s, with 4 to 5 minutes of views
+each, but both start from kpn_c5_lp's database, whose rounds took 2,053 s
+(run record 24), so the two levels are built in `make signoff` alone; CI runs their lock and design checks, the mutants of the new
 function, its bench, the proof of its reference netlist and the early
 sign-off of both levels on kpn_c5_eco1's final database. With the level added, CI on a clean clone of commit
 59bdbf0 with an empty HOME took 16.5 minutes, most of it with the machine to
