@@ -409,7 +409,7 @@ mo1-picture: $(BUILD)/12_final.def
 
 # The final-netlist proof names the spare flops of the new registers as the
 # reference does
-EQUIV_RENAME := $(BUILD)/reports/register_names.sed
+equiv-final: EQUIV_RENAME := $(BUILD)/reports/register_names.sed
 
 else ifneq ($(LEVEL),$(ECO_LEVEL))
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
