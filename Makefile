@@ -603,6 +603,17 @@ changed-masks: $(BUILD)/kpn_top.gds
 	grep -E "^(changed masks|MASKS)" $(BUILD)/reports/changed_masks.txt
 	tail -n 1 $(BUILD)/reports/changed_masks.txt | grep -qx "MASKS PASS"
 
+# Scan-enable slew at the chained spare flops, with scan_en released from
+# its case analysis
+.PHONY: se-slew
+se-slew: $(BUILD)/12_final.def
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	env DEF=$(BUILD)/12_final.def SDC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SPARES=build/$(SP_LEVEL)/reports/spare_cells.txt REPORT=$(BUILD)/reports/se_slew.txt \
+	    openroad -threads 2 -no_splash -exit $(SP_DIR)/se_slew.tcl > $(BUILD)/logs/se_slew.log 2>&1 || true
+	cat $(BUILD)/reports/se_slew.txt
+	tail -n 1 $(BUILD)/reports/se_slew.txt | grep -qx "SE SLEW PASS"
+
 vt-mix: $(BUILD)/12_final.def
 	python3 scripts/check_vt_mix.py $(BUILD)/12_final.def
 
@@ -843,6 +854,7 @@ signoff-level: $(if $(SIGNOFF_BUILT),,final views)
 	$(MAKE) $(AS_BUILT) reset-x || status=1; \
 	$(if $(filter $(LEVEL),$(LP_LEVEL)),$(MAKE) $(AS_BUILT) recovery-report || status=1;) \
 	$(if $(filter $(LEVEL),$(SP_LEVEL) $(MO1_LEVEL)),$(MAKE) $(AS_BUILT) spare-report || status=1;) \
+	$(if $(filter $(LEVEL),$(SP_LEVEL) $(MO1_LEVEL)),$(MAKE) $(AS_BUILT) se-slew || status=1;) \
 	$(if $(filter $(LEVEL),$(MO1_LEVEL)),$(MAKE) $(AS_BUILT) changed-masks || status=1;) \
 	echo "LEVEL $(LEVEL): own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
