@@ -2295,9 +2295,10 @@ clock sink to be listed, and stitches it into a chain of that clock, which
 changes that chain's length; the chain lengths given in the integration
 notes are then regenerated.
 
-A chained spare flop loads its scan-enable branch. The branch's slew is
-judged with scan_en released from its case analysis, as at kpn_c5_eco1, and
-the stage fails if a branch that takes a spare flop exceeds the slew limit.
+A chained spare flop loads its scan-enable branch. The slew at each chained
+spare's scan-enable pin is judged at SS with scan_en and scan_mode released
+from their case analysis, as at kpn_c5_eco1, by an own check of the level
+(make se-slew), which fails above the kit's 320 ps limit.
 
 20.6 Threshold voltage
 ----------------------
