@@ -111,7 +111,11 @@ build: floorplan and scan (134 spare flops with tied clocks off the chains,
 chain 7 at 297), the final-netlist proof (1,327 compare points, 16 s), Vt mix
 (SLVT 3.43%), the clock report, the stall report, scan shift through every
 chain, the four-state reset simulation and the spare report. The views were
-read back (READBACK PASS, largest port-slack gap 0.10 ps).
+read back (READBACK PASS, largest port-slack gap 0.10 ps). The scan-enable
+slew at the six chained spares, judged afterwards with scan_en and scan_mode
+released (``make se-slew``, seen to fail with a 100 ps test limit), is 111.0
+to 167.7 ps at SS against the 320 ps limit; the worst scan-enable pin of the
+block is a fill clock gate's at 279.7 ps.
 
 3 Metal-only ECO
 ================
