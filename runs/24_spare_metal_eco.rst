@@ -172,6 +172,23 @@ ended in an error: the fault buffer_added named the goals as its check, which
 the sign-off refuses. It now names frozen base_layers, which counts the
 added cell. The other eight faults were caught.
 
+The second run, ``make signoff-level LEVEL=kpn_c5_mo1`` in the working copy
+of commit ab5899c on the same layout (views rebuilt), ended::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       11 of 11 items passed
+    PASS  faults       9 of 9 items passed, 247 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kpn_c5_mo1: 31 passed; not applicable: antenna, rebuilt, levels
+    LEVEL kpn_c5_mo1: own checks passed
+
+The own checks of the same make call passed: floorplan and scan, the
+final-netlist proof (1,327 compare points, 16 s), Vt mix (SLVT 3.43%), the
+clock report (clk 233.1 to 261.6 ps, skew 28.5 ps at SS), the stall report
+(worst setup from the ready flop +79.4 ps at SS), scan shift through every
+chain, the four-state reset simulation, the spare report and the changed
+masks.
+
 4 Figures
 =========
 
@@ -196,15 +213,11 @@ Design area                 19,932 um2        20,059 um2        20,059 um2
 =========
 
 The release run of the seven levels from a clean clone has not been made, so
-neither level is released. kpn_c5_sp's record row was judged by its second
-run; kpn_c5_mo1's has not been judged, and its planted faults have not all
-run with the fixed fault list. At kpn_c5_mo1 the own checks run were the
-final-netlist proof, the spare report, the changed masks, floorplan and
-scan, Vt mix and the clock report (clk 233.1 to 261.6 ps, skew 28.5 ps at
-SS); the stall report, scan shift, the four-state reset simulation and the
-views read-back were not run on this layout. The two APB spare flops that
-the ECO used are the only chained spares of cluster 12, and the clk spares'
-tied clocks leave a later clk ECO one new clock sink per flop to list.
+neither level is released. Both record rows have been judged, kpn_c5_sp's by
+its second run and kpn_c5_mo1's by its second run. The two APB spare flops
+that the ECO used are the only chained spares of cluster 12, and the clk
+spares' tied clocks leave a later clk ECO one new clock sink per flop to
+list.
 
 6 A first run of the seven levels
 =================================

@@ -48,9 +48,10 @@ run of `make signoff SIGNOFF_ARGS=--release` on commit bb08649 rebuilt the
 five layouts, each final DEF byte for byte as released or recorded, and
 judged the five levels (`runs/23_release_1_4.rst`). The kpn_c5_sp and
 kpn_c5_mo1 figures come from their record runs in the working copies of
-commits 32b7ef1 and 0f9d6fe, on the layouts built from commits 83bb6b3 and
-ac5dd80 (`runs/24_spare_metal_eco.rst`); neither level has been through a
-release run yet.
+commits 6525473 and 0f9d6fe, judged by second runs on commits 32b7ef1 and
+ab5899c, on the layouts built from commits 83bb6b3 and ac5dd80
+(`runs/24_spare_metal_eco.rst`); neither level has been through a release
+run yet.
 Setup is at SS with 30 ps of uncertainty and 5% derates, hold at FF and SS
 with 10 ps. Figures that rest on the SRAMs' typical-only timing and power
 views are estimates.
@@ -72,7 +73,7 @@ views are estimates.
 | Constant output start | the same for all tiles and gains | 1,578 cycles after the last input beat, spread 0 | 1,576 cycles, spread 0 | 1,576 cycles, spread 0 | 1,576 cycles, spread 0; STATUS.START_SLIP set exactly for tiles that start later | 1,576 cycles, spread 0; STATUS.START_SLIP as kpn_c5_eco1 | 1,576 cycles, spread 0; STATUS.START_SLIP as kpn_c5_eco1 | 1,576 cycles, spread 0; STATUS.START_SLIP as kpn_c5_eco1, STATUS.WM_DONE set as WM_BUSY falls | bench paced, sign-off goals |
 | Logit to output | at most 22 cycles | 21 (20 to the kernel-apply register, 1 in the output stage) | 21 | 21 (19.95 ns) | 21 | 21 | 21 | 21 | softmax unit bench |
 | Backpressure | no beat lost or repeated, bit-exact | passes on two random seeds and a downstream that waits for tvalid | the same | the same | the same | the same | the same | the same | bench backpressure, lazy_ready |
-| Stall path | one cycle, no multicycle exception | worst setup from the ready flop +144.6 ps (s_axis_tready), +199.5 ps to clock-gate enables, +336.7 ps to SRAM enables (SS); no exception, whole or in part | +203.7 ps, +261.0 ps, +324.9 ps; no exception | +237.4 ps (s_axis_tready), +188.1 ps (clock-gate enables), +311.4 ps (SRAM enables); no exception | no exception on a path from the ready flop; the slip detector reads no stall | worst setup from the ready flop +79.9 ps (pipeline hold), +109.8 ps to clock-gate enables, +249.9 ps to SRAM enables (SS); no exception | worst setup from the ready flop +79.9 ps (pipeline hold), +109.2 ps to clock-gate enables, +249.9 ps to SRAM enables (SS); no exception | see the run record | stall report, sign-off slack |
+| Stall path | one cycle, no multicycle exception | worst setup from the ready flop +144.6 ps (s_axis_tready), +199.5 ps to clock-gate enables, +336.7 ps to SRAM enables (SS); no exception, whole or in part | +203.7 ps, +261.0 ps, +324.9 ps; no exception | +237.4 ps (s_axis_tready), +188.1 ps (clock-gate enables), +311.4 ps (SRAM enables); no exception | no exception on a path from the ready flop; the slip detector reads no stall | worst setup from the ready flop +79.9 ps (pipeline hold), +109.8 ps to clock-gate enables, +249.9 ps to SRAM enables (SS); no exception | worst setup from the ready flop +79.9 ps (pipeline hold), +109.2 ps to clock-gate enables, +249.9 ps to SRAM enables (SS); no exception | worst setup from the ready flop +79.4 ps (pipeline hold), +108.8 ps to clock-gate enables, +249.4 ps to SRAM enables (SS); no exception | stall report, sign-off slack |
 | Hand-off netlist | equal to the RTL | final netlist proved at all 1,318 compare points | all 1,327 compare points proved | all 1,327 compare points proved | all 1,327 compare points proved against the patched RTL; equal to the reference netlist at all 10,068 registers | all 1,327 compare points proved against the patched RTL; equal to kpn_c5_eco1's reference netlist at all 10,068 registers | all 1,327 compare points proved against kpn_c5_eco1's patched RTL | all 1,327 compare points proved against its own patched RTL, the spare flops named as the reference registers by the ECO's list | final-netlist equivalence |
 | Size | about 50,000 cells (estimate); five columns at most 126,000 | 55,614 cells after synthesis | 58,509 cells after synthesis | 61,844 cells after synthesis | 59,834 cells after synthesis of the patched RTL | 59,834 cells after synthesis (kpn_c5_eco1's netlist) | 59,834 cells after synthesis (kpn_c5_eco1's netlist), 910 spare and tie cells added | 60,344 cells after synthesis of its patched RTL; 33 spares used | sign-off size |
 | Power | no target | 31.3 mW on the workload, 23.2 mW of it in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | 33.3 mW, 24.0 mW in the macros, estimate | 32.1 mW, 23.2 mW in the macros, estimate | 31.6 mW (goal at most 31.8), 23.2 mW in the macros, estimate | 31.6 mW (goal at most 31.8), 23.2 mW in the macros, estimate | 31.6 mW (goal at most 31.8), 23.2 mW in the macros, estimate | sign-off power |
@@ -92,13 +93,10 @@ released levels were compared with GDS streamed from the same DEFs by the
 same script (`runs/23_release_1_4.rst`).
 
 kpn_c5_sp and kpn_c5_mo1 are not yet signed off as the requirements define
-it. kpn_c5_sp passed its second sign-off run with the record judged and
-every planted fault caught, and every check of the project's own passed on
-the same build. kpn_c5_mo1 passed every check of its first sign-off run but
-the planted faults, where one fault named a check that the sign-off refuses
-(fixed since), and every own check run on it passed
-(`runs/24_spare_metal_eco.rst`). The one `make signoff` run of all seven
-levels that release 1.5 needs has not been made.
+it. Each passed its second sign-off run with the record judged and every
+planted fault caught, and every check of the project's own passed on the
+same build (`runs/24_spare_metal_eco.rst`), but the one `make signoff` run of
+all seven levels that release 1.5 needs has not been made.
 
 Coverage is 100% of lines and 98.9% of branches at both widths. The mutation
 check caught 30 of 30 mutants at kpn and 29 of 30 at both five-column levels,
