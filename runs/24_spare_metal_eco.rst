@@ -187,7 +187,9 @@ final-netlist proof (1,327 compare points, 16 s), Vt mix (SLVT 3.43%), the
 clock report (clk 233.1 to 261.6 ps, skew 28.5 ps at SS), the stall report
 (worst setup from the ready flop +79.4 ps at SS), scan shift through every
 chain, the four-state reset simulation, the spare report and the changed
-masks.
+masks. Afterwards the scan-enable slew at the chained spares passed as at
+kpn_c5_sp (``make se-slew``), and the views were read back (READBACK PASS,
+largest port-slack gap 0.09 ps).
 
 4 Figures
 =========
