@@ -235,3 +235,21 @@ longest step of the chain, had waited since kpn_c5_eco1's was built. make
 signoff now lists the chain's databases first among its goals (commit
 57bd052), so that a free job goes to the chain first. No result of that run
 counts.
+
+7 Both new levels in one make signoff run
+=========================================
+
+``make signoff LEVELS="kpn_c5_sp kpn_c5_mo1" SIGNOFF_JOBS=2 THREADS=6`` on
+commit 426b1e2, in the working build folder, rebuilt both databases in their
+order (views included), started kpn_c5_sp's sign-off while kpn_c5_mo1's
+database was built, and ran every own check on the databases as built::
+
+    SIGNOFF PASS kpn_c5_sp: 31 passed; not applicable: antenna, rebuilt, levels
+    LEVEL kpn_c5_sp: own checks passed
+    SIGNOFF PASS kpn_c5_mo1: 31 passed; not applicable: antenna, rebuilt, levels
+    LEVEL kpn_c5_mo1: own checks passed
+    UNIT PASS
+
+Both record rows were judged (20 of 20 each), every planted fault was caught
+(9 of 9 each), and make exited 0 after 46 minutes. This is the make signoff
+of the two levels alone, not the release run of the seven.

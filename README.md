@@ -95,8 +95,9 @@ same script (`runs/23_release_1_4.rst`).
 kpn_c5_sp and kpn_c5_mo1 are not yet signed off as the requirements define
 it. Each passed its second sign-off run with the record judged and every
 planted fault caught, and every check of the project's own passed on the
-same build (`runs/24_spare_metal_eco.rst`), but the one `make signoff` run of
-all seven levels that release 1.5 needs has not been made.
+same build, and `make signoff LEVELS="kpn_c5_sp kpn_c5_mo1"` passed both in
+one run and exited 0 (`runs/24_spare_metal_eco.rst`), but the one `make
+signoff` run of all seven levels that release 1.5 needs has not been made.
 
 Coverage is 100% of lines and 98.9% of branches at both widths. The mutation
 check caught 30 of 30 mutants at kpn and 29 of 30 at both five-column levels,
