@@ -194,8 +194,8 @@ each, but both start from kpn_c5_lp's database, whose rounds took 2,053 s
 (run record 24), so the two levels are built in `make signoff` alone; CI runs their lock and design checks, the mutants of the new
 function, its bench, the proof of its reference netlist and the early
 sign-off of both levels on kpn_c5_eco1's final database. With the two
-levels added, CI on a clean clone of commit d663c3d with an empty HOME took
-28.8 minutes, with a sign-off run sharing the machine. With the level added, CI on a clean clone of commit
+levels added, CI on a clean clone of commit 3eb7074 with an empty HOME took
+24.1 minutes with the machine to itself. With the level added, CI on a clean clone of commit
 59bdbf0 with an empty HOME took 16.5 minutes, most of it with the machine to
 itself.
 
