@@ -802,11 +802,16 @@ SIGNOFF_ORDER  := $(filter $(SIGNOFF_CHAIN),$(LEVELS)) $(filter-out $(SIGNOFF_CH
 SIGNOFF_LEVELS := $(addprefix signoff-of-,$(SIGNOFF_ORDER))
 DATABASES      := $(addprefix database-of-,$(LEVELS))
 
-# The chain's databases come first among the goals, so that make gives the
-# next free job to the chain before any sign-off. In a run that listed them
-# after the sign-offs, three sign-offs held every job for half an hour while
-# kpn_c5_lp's database waited.
+# The chain's databases come first among the goals. That order alone did not
+# keep the chain first: in a seven-level run, make gave the job that
+# kpn_c5_eco1's database freed to kpn_c5_1g05's sign-off, and kpn_c5_lp's
+# database waited 33 minutes for a job. The databases of the levels outside
+# the chain therefore wait for the chain's last database (an order-only
+# prerequisite), so that every free job goes to the chain or to the sign-off
+# of a chain level until the chain is built. If a chain database fails, the
+# levels outside the chain are not built and read as "not run".
 CHAIN_DATABASES := $(addprefix database-of-,$(filter $(SIGNOFF_CHAIN),$(LEVELS)))
+OTHER_DATABASES := $(filter-out $(CHAIN_DATABASES),$(DATABASES))
 
 signoff:
 	rm -rf build/signoff/status
@@ -829,6 +834,7 @@ database-of-$(ECO_LEVEL): $(filter database-of-$(ECO_BASE),$(DATABASES))
 database-of-$(LP_LEVEL):  $(filter database-of-$(ECO_LEVEL),$(DATABASES))
 database-of-$(SP_LEVEL):  $(filter database-of-$(LP_LEVEL),$(DATABASES))
 database-of-$(MO1_LEVEL): $(filter database-of-$(SP_LEVEL),$(DATABASES))
+$(OTHER_DATABASES): | $(lastword $(CHAIN_DATABASES))
 
 $(SIGNOFF_LEVELS): signoff-of-%: database-of-%
 	if $(MAKE) signoff-level LEVEL=$* SIGNOFF_BUILT=1; then result=passed; else result=FAILED; fi; \

@@ -261,7 +261,8 @@ SDC for each mode and corner, and at the spare levels the spare-cell list).
 kpn_c5_eco1 is built on kpn_c5's final database, kpn_c5_lp on kpn_c5_eco1's,
 kpn_c5_sp on kpn_c5_lp's and kpn_c5_mo1 on kpn_c5_sp's; these databases are
 built first, in that order, and each level's sign-off starts as soon as its
-own database exists. For each level it runs the whole sign-off and then the
+own database exists and a job is free; the databases of kpn and kpn_c5_1g05
+wait until the chain's last database is built. For each level it runs the whole sign-off and then the
 project's own checks: floorplan and scan, the proof of the final netlist, Vt
 mix, the clock report, the stall report, scan shift through every chain, the
 four-state reset simulation, at kpn_c5_lp the recovery report, at kpn_c5_sp
