@@ -371,11 +371,12 @@ last column of the second table says where a fix is still open.
 ====  ==============================================  ========  ==================================================  ===================================================
 ID    Failing case                                    Severity  Fix                                                 Covered by
 ====  ==============================================  ========  ==================================================  ===================================================
-T1    A release that keeps the verdicts of earlier    high      One make signoff run signs off all seven levels,    The release run record of the seven levels, with
-      runs for unchanged levels is not a sign-off,              the chain kpn_c5 to kpn_c5_mo1 built first and      its time and peak memory
-      and the new levels change scripts that every              each sign-off started once its database exists;
-      level shares                                              the new levels' planted faults cover their own
-                                                                steps and the start steps they can break
+T1    A release that keeps the verdicts of earlier    high      One make signoff run signs off all seven levels,    Run record "25 Release 1.5": SIGNOFF PASS at the
+      runs for unchanged levels is not a sign-off,              the chain kpn_c5 to kpn_c5_mo1 built first and      seven levels, own checks passed, exit 0, 167
+      and the new levels change scripts that every              each sign-off started once its database exists;     minutes, 36.0 GB at most; the chain built before
+      level shares                                              the new levels' planted faults cover their own      kpn and kpn_c5_1g05, though with three jobs
+                                                                steps and the start steps they can break            kpn_c5_mo1's database waited seven minutes behind
+                                                                                                                    kpn_c5_sp's sign-off
 T2    An APB spare flop with a tied clock cannot be   medium    The spare flops beside the APB unit sit on          The frozen clock tree of kpn_c5_mo1 with no except
       used in metal alone: the new registers would              ungated pclk leaves and are stitched into chain 7   entry; scan shift through chain 7 at both levels;
       need new pclk sinks and sit outside chain 7                                                                   the floorplan and scan check; planted fault

@@ -953,7 +953,9 @@ place, size and connections but six scan hops of chain 7, and the function,
 registers and software interface are kpn_c5_eco1's. Its views are built by
 ``make signoff`` under ``build/kpn_c5_sp/views`` with the same file names as
 kpn_c5_lp's, plus the spare-cell list. The figures come from its record run,
-run record "24 Spare cells and the first metal-only ECO".
+run record "24 Spare cells and the first metal-only ECO", and the release 1.5
+run judged them again on a layout rebuilt from committed files (run record
+"25 Release 1.5").
 
 13.1 Spare-cell list
 --------------------
@@ -1031,7 +1033,10 @@ The level kpn_c5_mo1 adds STATUS.WM_DONE, CTRL.WM_IRQ_EN and ID 0x4B504E03
 (Basilisk-KPN interface, section 5.2) to kpn_c5_sp by rewiring 33 of its
 spare cells (block specification, section 21). No cell is added, removed,
 moved or resized, so its base layers are kpn_c5_sp's and a wafer held after
-kpn_c5_sp's base layers can be finished with new metal masks.
+kpn_c5_sp's base layers can be finished with new metal masks. Its figures
+come from run record "24 Spare cells and the first metal-only ECO", and the
+release 1.5 run judged them again on a layout rebuilt from committed files
+(run record "25 Release 1.5").
 
 14.1 Registers
 --------------

@@ -11,10 +11,13 @@ five-column block at 1.053 GHz (0.95 ns) in kpn_c5's outline, which takes a
 sticky status bit that reports a late output start, added by a functional ECO
 on kpn_c5's routed database. The leakage-recovery level kpn_c5_lp is
 kpn_c5_eco1 with 12,550 logic cells stepped to a higher threshold voltage on
-its routed database. Release 1.4 is commit bb08649, judged by the release run
-of run record "23 Release 1.4", which ended with SIGNOFF PASS at the five
-levels, every check of the project's own passing on the same builds, and
-make signoff exiting 0.
+its routed database. The spare-cell level kpn_c5_sp is kpn_c5_lp with 910
+spare and tie cells in its fill, and the metal-only ECO level kpn_c5_mo1 is
+kpn_c5_sp with a weight-command completion event made from 33 of those
+spares and new wiring, every base layer unchanged. Release 1.5 is commit
+f7b7754, judged by the release run of run record "25 Release 1.5", which
+ended with SIGNOFF PASS at the seven levels, every check of the project's
+own passing on the same builds, and make signoff exiting 0.
 
 1 Releases
 ==========
@@ -46,14 +49,22 @@ Release  Commit   Run record             Change
                                          final DEFs are unchanged, and their GDS but for
                                          the writer's date stamps; the ECO bench's rst_n
                                          sweep and exact START_SLIP bound
+1.5      f7b7754  25 Release 1.5         the spare-cell level kpn_c5_sp on kpn_c5_lp's
+                                         routed database (910 cells in 70 clusters) and
+                                         the metal-only ECO level kpn_c5_mo1 on
+                                         kpn_c5_sp's (STATUS.WM_DONE, CTRL.WM_IRQ_EN, ID
+                                         0x4B504E03; masks V1, M2 to M7 and V2 to V6),
+                                         beside the five levels, whose final DEFs and
+                                         date-free GDS digests are unchanged
 =======  =======  =====================  ==================================================
 
 The layout of kpn has not changed since release 1.0, nor that of kpn_c5 since
 release 1.1, that of kpn_c5_1g05 since release 1.2 or that of kpn_c5_eco1
-since release 1.3. Their final DEFs in the later release runs equal the first
-ones byte for byte, and in the release 1.4 run their GDS files, with the
-writer's date stamps left out, equal those streamed from the same DEFs
-before (run record 23).
+since release 1.3, or that of kpn_c5_lp since release 1.4. Their final DEFs
+in the later release runs equal the first ones byte for byte, and in the
+release 1.4 and 1.5 runs their GDS files, with the writer's date stamps left
+out, equal those streamed from the same DEFs before (run records 23 and
+25).
 
 2 Configuration
 ===============
@@ -97,8 +108,8 @@ at least 4,096 cycles after the previous one (specification, section 17.2).
 The kpn figures below come from the release 1.0.1 run, the kpn_c5 figures
 from the grade's record run (run record 12) and the kpn_c5_1g05 figures from
 its record run (run record 16). The release 1.2 run rebuilt the three layouts
-and judged them (run record 17), and the release 1.4 run judged them again
-(run record 23). Setup is judged at SS with 30 ps of
+and judged them (run record 17), and the release 1.4 and 1.5 runs judged
+them again (run records 23 and 25). Setup is judged at SS with 30 ps of
 uncertainty and 5% derates, hold at FF and SS with 10 ps. Figures that rest
 on the SRAMs' typical-only views are estimates.
 
@@ -174,7 +185,8 @@ Mutants                    29 of 30, 20 of 20        28 of 30, 20 of 20        s
 ---------------------------
 
 The figures of kpn_c5_lp come from its record run (run record 22), which the
-release 1.4 run judged on a layout rebuilt byte for byte (run record 23), and
+release 1.4 and 1.5 runs judged on a layout rebuilt byte for byte (run
+records 23 and 25), and
 are given below beside kpn_c5_eco1's. The level is kpn_c5_eco1 with 12,550 logic
 cells stepped to a higher Vt (integration notes, section 12). Power and
 leakage rest on the SRAMs' typical views and are estimates.
@@ -206,8 +218,8 @@ The figures of kpn_c5_sp and kpn_c5_mo1 come from their record runs (run
 record 24) and are given below beside kpn_c5_lp's. kpn_c5_sp holds 910 spare
 and tie cells in 70 clusters in kpn_c5_lp's fill (integration notes, section
 13), and kpn_c5_mo1 adds STATUS.WM_DONE, CTRL.WM_IRQ_EN and ID 0x4B504E03 by
-rewiring 33 of them (section 14). Neither level has been through a release
-run, so neither is part of a release yet.
+rewiring 33 of them (section 14). The release 1.5 run rebuilt both layouts
+and judged both levels, with the figures below (run record 25).
 
 =========================  ==================  ==================  ==================  =========================
 Figure                     kpn_c5_lp           kpn_c5_sp           kpn_c5_mo1          Source
@@ -232,10 +244,13 @@ Planted faults             16 of 16            9 of 9              9 of 9       
 
 ``make signoff`` builds every view below from a clean checkout, under
 ``build/kpn/views``, ``build/kpn_c5/views``, ``build/kpn_c5_1g05/views``,
-``build/kpn_c5_eco1/views`` and ``build/kpn_c5_lp/views``,
-with the same file names for every grade. The Basilisk-KPN integration notes
+``build/kpn_c5_eco1/views``, ``build/kpn_c5_lp/views``,
+``build/kpn_c5_sp/views`` and ``build/kpn_c5_mo1/views``,
+with the same file names for every level. The Basilisk-KPN integration notes
 describe each view and its limits, and sections 9 and 10 of the notes give
-the five-column grades' own figures.
+the five-column grades' own figures. At kpn_c5_sp and kpn_c5_mo1 the views
+add the spare-cell list, spare_cells.txt (integration notes, sections 13 and
+14).
 
 ==========================  =================================================
 View                        Files
@@ -296,8 +311,11 @@ Limits of the checks, as the sign-off command reported them:
 
 Known weaknesses:
 
-- kpn_c5_sp and kpn_c5_mo1 have passed their own record runs but no release
-  run. The spares' reach is judged on the legal places, which the router's
+- make signoff builds the chain kpn_c5 to kpn_c5_mo1 before kpn and
+  kpn_c5_1g05, but make has no priority among runnable jobs: in the release
+  1.5 run kpn_c5_mo1's database waited seven minutes behind kpn_c5_sp's
+  sign-off (run record 25).
+- At kpn_c5_sp the spares' reach is judged on the legal places, which the router's
   legalizer chooses, so the cluster count (70) can change with any change of
   kpn_c5_lp's wiring. Every clk spare flop has a tied clock, so a clk ECO
   adds one listed clock sink per flop it uses (run record 24).

@@ -234,7 +234,8 @@ kpn_c5 and kpn_c5_1g05 held all three jobs, and kpn_c5_lp's database, the
 longest step of the chain, had waited since kpn_c5_eco1's was built. make
 signoff now lists the chain's databases first among its goals (commit
 57bd052), so that a free job goes to the chain first. No result of that run
-counts.
+counts. That order alone did not keep the chain first; run record 25 gives
+the change that did.
 
 7 Both new levels in one make signoff run
 =========================================

@@ -51,6 +51,13 @@ Run   Level        Record                      Stage         WNS (ps)   TNS (ps)
 23    kpn_c5_lp    23_release_1_4.rst          sign-off      +5.1       0         +18.7      n/a         0           19,932
 24    kpn_c5_sp    24_spare_metal_eco.rst      sign-off      +4.7       0         +13.3      n/a         0           20,059
 24    kpn_c5_mo1   24_spare_metal_eco.rst      sign-off      +4.5       0         +13.3      n/a         0           20,059
+25    kpn          25_release_1_5.rst          sign-off      +12.8      0         +18.8      8           0           19,177
+25    kpn_c5       25_release_1_5.rst          sign-off      +17.0      0         +19.9      4           0           19,799
+25    kpn_c5_1g05  25_release_1_5.rst          sign-off      +11.3      0         +23.2      2           0           20,065
+25    kpn_c5_eco1  25_release_1_5.rst          sign-off      +17.0      0         +18.7      n/a         0           19,932
+25    kpn_c5_lp    25_release_1_5.rst          sign-off      +5.1       0         +18.7      n/a         0           19,932
+25    kpn_c5_sp    25_release_1_5.rst          sign-off      +4.7       0         +13.3      n/a         0           20,059
+25    kpn_c5_mo1   25_release_1_5.rst          sign-off      +4.5       0         +13.3      n/a         0           20,059
 ====  ===========  ==========================  ============  =========  ========  =========  ==========  ==========  ===========
 
 Runs 01 to 03 had the five-column RTL and runs 04 to 10 the four-column
@@ -84,3 +91,4 @@ kpn_c5_lp's recovery from an empty folder. The spare-cell level kpn_c5_sp
 and the metal-only ECO kpn_c5_mo1 route only their touched nets
 incrementally on their start databases, so they have no overflow figure; the
 DRC count of run 24 is the router's own check after the incremental route.
+Run 25 is the release 1.5 run of the seven levels from a clean clone.

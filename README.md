@@ -50,8 +50,11 @@ judged the five levels (`runs/23_release_1_4.rst`). The kpn_c5_sp and
 kpn_c5_mo1 figures come from their record runs in the working copies of
 commits 6525473 and 0f9d6fe, judged by second runs on commits 32b7ef1 and
 ab5899c, on the layouts built from commits 83bb6b3 and ac5dd80
-(`runs/24_spare_metal_eco.rst`); neither level has been through a release
-run yet.
+(`runs/24_spare_metal_eco.rst`). The release 1.5 run of `make signoff
+SIGNOFF_ARGS=--release` on commit f7b7754 rebuilt the seven layouts, the five
+released ones with their final DEFs and date-free GDS digests as in release
+1.4 and the two new ones as judged before, and judged the seven levels
+(`runs/25_release_1_5.rst`).
 Setup is at SS with 30 ps of uncertainty and 5% derates, hold at FF and SS
 with 10 ps. Figures that rest on the SRAMs' typical-only timing and power
 views are estimates.
@@ -80,24 +83,18 @@ views are estimates.
 | Leakage | kpn_c5_lp: at most 1.05 mW at SS on the workload | not a target | not a target | not a target | 1.347 mW, estimate | 1.039 mW, estimate | 1.040 mW (goal at most 1.05), estimate | 1.040 mW (goal at most 1.05), estimate | sign-off power |
 | Clock tree | budgets of the specification | clk insertion 216 to 246 ps, skew 30 ps (SS); 126 to 145 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 239 to 267 ps, 28 ps (SS); 136 to 153 ps, 17 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 233 to 261 ps, 28 ps (SS); 133 to 153 ps, 19 ps (FF) | 233 to 262 ps, 29 ps (SS); 133 to 153 ps, 19 ps (FF) | clock report |
 
-The three grades, the ECO level and the recovery level are signed off: the
-release 1.4 run ended with SIGNOFF PASS at each of the five levels, with the
-lock compared, the record check judged and every planted fault caught, every
-check of the project's own and the unit benches passed on the same builds,
-and `make signoff` exited 0 (`runs/23_release_1_4.rst`). That run rebuilt
-kpn_c5_lp from an empty folder, its recovery rounds included, and gave the
-step list, final DEF and GDS of its record run. The GDS files were compared
-after the run by the script of `make digests`, which leaves out the writer's
-date stamps; release 1.3's GDS files were not kept, so those of the four
-released levels were compared with GDS streamed from the same DEFs by the
-same script (`runs/23_release_1_4.rst`).
-
-kpn_c5_sp and kpn_c5_mo1 are not yet signed off as the requirements define
-it. Each passed its second sign-off run with the record judged and every
-planted fault caught, and every check of the project's own passed on the
-same build, and `make signoff LEVELS="kpn_c5_sp kpn_c5_mo1"` passed both in
-one run and exited 0 (`runs/24_spare_metal_eco.rst`), but the one `make
-signoff` run of all seven levels that release 1.5 needs has not been made.
+The seven levels are signed off: the release 1.5 run, one `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of commit f7b7754 with an empty
+build folder and HOME, ended with SIGNOFF PASS at each of the seven levels,
+with the lock compared, the record check judged and every planted fault
+caught; every check of the project's own and the unit benches passed on the
+same builds, and `make signoff` exited 0 after 167 minutes with a peak of
+36.0 GB of memory in use (`runs/25_release_1_5.rst`). That run built the
+chain kpn_c5, kpn_c5_eco1, kpn_c5_lp, kpn_c5_sp and kpn_c5_mo1 first, each
+on the database of the level before it from the same run, the recovery
+rounds included (step list as in release 1.4). The final DEFs of the five
+released levels equal release 1.4's byte for byte, and so do their GDS files
+with the writer's date stamps left out (`make digests`).
 
 Coverage is 100% of lines and 98.9% of branches at both widths. The mutation
 check caught 30 of 30 mutants at kpn and 29 of 30 at both five-column levels,
@@ -209,6 +206,7 @@ itself.
 | 1.2 | 4e6e4e6 | `runs/17_release_1_2.rst` | the speed grade kpn_c5_1g05 at 0.95 ns for whole-tile 4K30 frames beside kpn and kpn_c5, whose final DEFs are unchanged; the clk period taken from each level's design description; final timing on the sign-off's extraction |
 | 1.3 | 1b3ecda | `runs/20_release_1_3.rst` | the ECO level kpn_c5_eco1: STATUS.START_SLIP, CTRL.SLIP_IRQ_EN and ID 0x4B504E02 added by a functional ECO on kpn_c5's routed database, beside the three grades, whose final DEFs are unchanged |
 | 1.4 | bb08649 | `runs/23_release_1_4.rst` | the leakage-recovery level kpn_c5_lp: 12,550 logic cells of kpn_c5_eco1's routed database stepped to a higher Vt, 1.039 mW of leakage against 1.347 mW, beside the four released levels, whose final DEFs are unchanged, and their GDS but for the writer's date stamps; the ECO bench's rst_n sweep and the exact START_SLIP bound |
+| 1.5 | f7b7754 | `runs/25_release_1_5.rst` | the spare-cell level kpn_c5_sp (910 spare and tie cells in 70 clusters in kpn_c5_lp's fill, every logic cell within 19.25 um of a whole cluster) and the metal-only ECO level kpn_c5_mo1 (STATUS.WM_DONE, CTRL.WM_IRQ_EN and ID 0x4B504E03 from 33 rewired spares, masks V1, M2 to M7 and V2 to V6 changed, every base layer identical), beside the five released levels, whose final DEFs and date-free GDS digests are unchanged; the recovery's thread count pinned in its settings |
 
 Since 1.0, three weaknesses listed then no longer hold: the standalone SDCs
 are exact at every corner, the stall report agrees with the sign-off and
@@ -217,8 +215,7 @@ a full proof. The datasheet in `doc/release.rst` gives the signed-off figures
 of the grades and levels, the hand-off views and what stays open, and
 `doc/integration.rst` describes each view and its limits, with section 9 for
 the five-column grade, section 10 for the speed grade and sections 13 and 14
-for the spare-cell and metal-only ECO levels. Release 1.5 of those two levels
-waits for its release run.
+for the spare-cell and metal-only ECO levels.
 
 ## Documents
 
@@ -226,7 +223,7 @@ waits for its release run.
 - `doc/interface.rst`: everything seen at the ports and registers
 - `doc/integration.rst`: notes for the ISP integration team
 - `doc/design_review.rst`: the review findings and the test that covers each
-- `doc/release.rst`: the release datasheet of the grades, the ECO level and the recovery level
+- `doc/release.rst`: the release datasheet of the grades, the ECO level, the recovery level, the spare-cell level and the metal-only ECO level
 - `runs/`: the table of layout runs and a record of each run that decided something
 
 ## Building and testing
