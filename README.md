@@ -192,7 +192,8 @@ each, but both start from kpn_c5_lp's database, whose rounds took 2,053 s
 function, its bench, the proof of its reference netlist and the early
 sign-off of both levels on kpn_c5_eco1's final database. With the two
 levels added, CI on a clean clone of commit 3eb7074 with an empty HOME took
-24.1 minutes with the machine to itself. With the level added, CI on a clean clone of commit
+24.1 minutes with the machine to itself, and on a clean clone of commit
+dcc249b (release 1.5's records) 21.1 minutes. With the level added, CI on a clean clone of commit
 59bdbf0 with an empty HOME took 16.5 minutes, most of it with the machine to
 itself.
 
