@@ -225,6 +225,7 @@ P11   The 4,299 cycles a tile are an average. The     low       Section 17.2 giv
       output start holds only with last beats at                tready-high condition. The integration notes        4,095 cycles was made (the testbench paces at
       least 4,096 cycles apart, and a downstream                repeat both                                         4,096)
       that waits for tvalid gives a share of 1.0716
+      (1.191 if it raises tready a cycle later)
 ====  ==============================================  ========  ==================================================  ===================================================
 
 The review found no fault in the bounds of one clk period (1,000 to 950 ps),

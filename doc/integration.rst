@@ -50,7 +50,8 @@ pclk   100 MHz    100 MHz    APB slave and its interrupt, asynchronous to clk
 
 The block has no asynchronous reset. Both clocks must run while either reset is
 asserted, because each domain also follows the other domain's reset and nothing
-is cleared without a clock edge.
+is cleared without a clock edge. Either clock may stop while neither reset is
+asserted. Work that crosses to the stopped clock completes once it runs again.
 
 2.2 Resets
 ----------
@@ -69,10 +70,14 @@ rst_n      4 pclk + 4 clk       44 ns
 
 The two resets may be asserted and released in any order and at any time. At
 power-up both must be asserted, with both clocks running, for at least these
-times. A reset takes effect at the second rising edge of its clock after the
-pin falls, and a handshake can complete again from the third rising edge after
-the pin rises. The Basilisk-KPN interface specification, section 7, gives the
-effects of each reset at the ports.
+times. The reset is active from the second rising edge of its clock after the
+pin falls, so the ports are held from that edge and registers take their reset
+values at the third. A handshake can complete again from the third rising edge
+after the pin rises. No APB transfer may start while presetn is low. A
+transfer that starts while pready is still held low after presetn rises is
+extended until pready rises and then acts on the registers' reset values. The
+Basilisk-KPN interface specification, section 7, gives the effects of each
+reset at the ports.
 
 rst_n alone drops the tiles in flight and keeps the weight memory, so the
 stream can restart without reloading the weights. presetn alone leaves the
@@ -362,7 +367,9 @@ Backpressure is allowed and loses nothing. While m_axis_tready is low and a
 beat is waiting, the whole block stalls one cycle later, input included, and
 every beat still arrives exactly once and in order. Each stalled cycle delays
 all later output, so the constant output start no longer holds. The downstream
-may wait for m_axis_tvalid before it raises m_axis_tready.
+may wait for m_axis_tvalid before it raises m_axis_tready. That costs one stall
+cycle for each beat if it raises m_axis_tready in the cycle in which
+m_axis_tvalid is high, and two if it raises it a cycle later.
 
 5 Software
 ==========
@@ -387,8 +394,9 @@ first tile. The sequence is as follows.
 6. Start the input stream.
 
 Each APB access completes without wait states once presetn has been released,
-and a weight command completes a few pclk cycles after it is accepted, also
-during backpressure. The word layout of a gain's set is given in the
+also during backpressure, and a weight command then waits until the stall ends.
+WM_BUSY clears within the bound that the Basilisk-KPN interface specification,
+section 5.3, gives. The word layout of a gain's set is given in the
 Basilisk-KPN interface specification, section 4.1.
 
 5.2 Changing weights while streaming
@@ -418,13 +426,17 @@ STATUS.WM_CANCEL    a core reset cancelled an accepted weight command. Clear
 presetn             the APB registers return to their reset values. A weight
                     command pending at that time may or may not have been
                     carried out, so software repeats it. CTRL must be written
-                    again.
+                    again. No APB transfer may start while presetn is low. A
+                    transfer that starts while pready is still held low after
+                    presetn rises is extended until pready rises and then acts
+                    on the registers' reset values.
 pslverr on WM_CMD   a command was pending, the core was in reset, or the value
                     was not 1 or 2. The write had no effect.
 ==================  ==========================================================
 
 TILE_COUNT counts completed output tiles since the core reset, wraps at 16 bits
-and trails the core by up to 8 pclk cycles.
+and trails the core by up to 8 pclk cycles. After presetn alone it reads 0
+until its next update, at most 8 pclk cycles after the reset ends.
 
 6 Scan
 ======
@@ -708,7 +720,9 @@ start stays constant at 1,576 cycles after a tile's last input beat as long
 as m_axis_tready is held high and each tile's last beat comes at least 4,096
 cycles after the previous one. A downstream that raises tready only in answer
 to tvalid costs 512 cycles a tile, 4,608 in all, which is a share of 1.0716,
-so the grade then misses the whole-tile 4K30 rate.
+if it raises tready in the cycle in which tvalid is high, and 1,024 cycles a
+tile, 5,120 in all, which is a share of 1.191, if it raises it a cycle later.
+Either way the grade then misses the whole-tile 4K30 rate.
 
 10.3 Clock insertion and skew
 -----------------------------

@@ -113,8 +113,8 @@ L2      a2[k] = sum(i<4) w2[k][i] x h1[i]  4        h2[k] = max(0, rq(a2[k], 4+k
 logits  a3[j] = sum(i<4) w3[j][i] x h2[i]  25       l[j] = rq(a3[j], 8+j)
 ======  =================================  =======  ==============================
 
-Weights are signed 8-bit values. Accumulators are 24-bit signed, which no
-input can overflow.
+Weights are signed 8-bit values from -127 to 127, and a byte of 0x80 is read
+as -128. Accumulators are 24-bit signed, which no input can overflow.
 
 3.2 Requantization
 ------------------
@@ -259,6 +259,15 @@ rising edge of pclk. Writing 1 to a sticky
 STATUS bit clears it, and writing 0 leaves it. A sticky bit that is set and
 cleared in the same cycle stays set.
 
+STATUS.FRAME_ERR is set at the latest at the fourth rising edge of pclk after
+the clk edge that accepts the erroneous beat, one edge later if the first of
+these edges samples the crossing while it changes. An error that comes while
+the previous one is crossing sets the bit again when that crossing ends, and
+further errors in that time merge with it. presetn clears FRAME_ERR and loses
+an error that is still crossing to pclk or comes while the core still sees the
+APB reset. rst_n leaves the bit as it is, and an error less than 4 pclk cycles
+before rst_n falls may be lost.
+
 At kpn_c5_eco1, STATUS.START_SLIP is set when a tile's first output beat is
 offered more than 1,576 clk cycles after the cycle in which its last input
 beat was accepted, counting from that handshake to the first cycle in which
@@ -289,7 +298,8 @@ WM_IRQ_EN, and read those bits as 0.
 
 TILE_COUNT counts the output tiles whose last beat has been accepted. Its
 value reaches APB through a handshake and trails the core by up to 8 pclk
-cycles.
+cycles. After presetn alone, TILE_COUNT reads 0 until its next update, at most
+8 pclk cycles after the reset ends.
 
 5.3 Weight memory access
 ------------------------
@@ -297,8 +307,12 @@ cycles.
 A write to WM_CMD copies WM_ADDR and, for a write, WM_WDATA_HI:WM_WDATA_LO
 into the command and sets WM_BUSY. The APB transfer completes at once. The
 core carries the command out in the first cycle that is neither stalled by the
-output nor used by a tile's weight read, and WM_BUSY clears a few pclk cycles
-later. For a read, WM_RDATA_HI:WM_RDATA_LO hold the word once WM_BUSY is low.
+output nor used by a tile's weight read. WM_BUSY clears at the latest at the
+fifth rising edge of pclk after the edge that accepts the command, later by the
+time that the output stalls, and one edge later if the first of these edges
+samples the crossing while it changes. For a read, WM_RDATA_HI:WM_RDATA_LO hold
+the word once WM_BUSY is low. A read that a core reset cancels leaves
+WM_RDATA_HI:WM_RDATA_LO unchanged.
 Software polls STATUS.WM_BUSY. At kpn_c5_mo1 it may instead wait for irq with
 CTRL.WM_IRQ_EN set, or poll STATUS.WM_DONE: once WM_DONE is seen, WM_BUSY is
 low and, after a read command that completed, WM_RDATA_HI:WM_RDATA_LO hold the
@@ -358,8 +372,9 @@ block. While that registered copy is low and the output holds a beat, the whole
 block stalls. During a stall no input beat is accepted, the array and every
 pipeline hold their state, and no result is lost or repeated. A downstream may
 wait for m_axis_tvalid before it raises m_axis_tready. Such a downstream costs
-one stall cycle for each beat, so the sustained rate and the constant output
-start hold only while m_axis_tready is held high.
+one stall cycle for each beat if it raises m_axis_tready in the cycle in which
+m_axis_tvalid is high, and two if it raises it a cycle later, so the sustained
+rate and the constant output start hold only while m_axis_tready is held high.
 
 6.4 Framing errors
 ------------------
@@ -385,9 +400,10 @@ rate and do not need a free input buffer.
 -----------
 
 Each reset pin is sampled by a two-stage synchronizer in its own clock domain,
-both when it falls and when it rises. The reset therefore takes effect at the
-second rising edge of its clock after the pin falls, and ends at the second
-rising edge after the pin rises. The effects are as follows.
+both when it falls and when it rises. The reset is therefore active from the
+second rising edge of its clock after the pin falls, so the ports are held from
+that edge and registers take their reset values at the third. It ends at the
+second rising edge after the pin rises. The effects are as follows.
 
 =========  ========================================================================
 Reset      Effect
@@ -402,11 +418,12 @@ presetn    returns the APB registers to their reset values, holds pready low, an
 No handshake completes on a port from the third rising edge of its clock after
 its reset pin falls through the second rising edge after the pin rises. If the
 pin changes within the setup window of the first edge, each count may be one
-edge later. A beat accepted before the reset takes effect belongs to a tile
+edge later. A beat accepted before the reset is active belongs to a tile
 that the reset drops.
-An APB transfer that starts while pready is held low is extended until pready
-rises. While the core is in reset, STATUS.CORE_RESET is high and weight
-commands end with pslverr.
+No APB transfer may start while presetn is low. A transfer that starts while
+pready is still held low after presetn rises is extended until pready rises
+and then acts on the registers' reset values. While the core is in reset,
+STATUS.CORE_RESET is high and weight commands end with pslverr.
 
 7.2 Minimum lengths
 -------------------

@@ -175,7 +175,8 @@ computes every step in the same integer arithmetic.
 Quantity             Format
 ===================  ==========================================================
 L1 activations       raw >> 5 and noise >> 1, 0 to 127
-Weights              symmetric INT8, -127 to 127
+Weights              symmetric INT8, -127 to 127; a byte of 0x80 is read as
+                     -128, and no accumulator overflows with it
 Accumulators         24-bit signed, never overflowed by any input
 Requantization       unsigned 16-bit multiplier and shift of 0 to 31, round
                      to nearest with ties away from zero, saturate to -127
@@ -585,9 +586,10 @@ Command done          clk to pclk   acknowledge toggle, synchronized on pclk    
 Tile counter          clk to pclk   toggle handshake, new snapshot after each     16-bit snapshot of the count
                                     acknowledge
 Framing error         clk to pclk   acknowledged toggle, edge detected after      none
-                                    the synchronizer. The next toggle waits for
-                                    the last one's acknowledge, so events closer
-                                    than the round trip merge into one
+                                    the synchronizer. An event that comes before
+                                    the last toggle's acknowledge is held and
+                                    sent when it returns, and further events in
+                                    that time merge with it
 Core reset view       rst_n to      reset synchronizer on pclk                    none
                       pclk
 APB reset view        presetn to    reset synchronizer on clk                     none
@@ -596,7 +598,14 @@ APB reset view        presetn to    reset synchronizer on clk                   
 
 Held data is stable from before its toggle changes until after the other side
 has taken it, so no data path between the clocks needs a timed relationship.
-TILE_COUNT trails the core by up to 8 pclk cycles.
+TILE_COUNT trails the core by up to 8 pclk cycles, and after presetn alone
+reads 0 until its next update. STATUS.FRAME_ERR is set at the third or fourth
+rising edge of pclk after the clk edge that accepts the erroneous beat, one
+edge later if the first of these edges samples the toggle while it changes. An
+error that comes while the previous one is still crossing is held and sets the
+bit again once that crossing ends, about 3 pclk cycles later. Either reset
+clears the crossing and loses an error in it, and presetn also loses one sent
+while the core side sees the APB reset; rst_n leaves the bit as it is.
 
 Each domain sees the other's reset through its own synchronizer on the other
 reset pin, and not through the other domain's reset flop. A domain therefore
@@ -613,14 +622,16 @@ release, and the logic uses a synchronous reset from the second flop. The
 internal reset, the macro enables and the port gating therefore change together
 just after a clock edge, and every path from the reset is timed. Each clock
 must run while a reset is asserted, since nothing is cleared without a clock
-edge.
+edge. Either clock may stop while neither reset is asserted, and work that
+crosses to the stopped clock completes once it runs again.
 
-A reset takes effect at the second rising edge of its clock after the pin falls
-and ends at the second rising edge after the pin rises. No handshake completes
-on a port from the third edge after the pin falls through the second edge after
-it rises. If the pin changes within the setup window of the first edge, each
-count may be one edge later, as section 9.5 states. A beat accepted before the
-reset takes effect belongs to a tile that the reset drops.
+A reset is active from the second rising edge of its clock after the pin falls,
+so the ports are held from that edge and registers take their reset values at
+the third. It ends at the second rising edge after the pin rises. No handshake
+completes on a port from the third edge after the pin falls through the second
+edge after it rises. If the pin changes within the setup window of the first
+edge, each count may be one edge later, as section 9.5 states. A beat accepted
+before the reset is active belongs to a tile that the reset drops.
 
 While a domain's reset is active it opens every clock gate in front of a
 register with a reset, and it overrides the stall and every hold enable in that
@@ -927,7 +938,8 @@ paced          one tile per 20/C x 1,024 cycles, a new gain each tile, prints
                FIGURE latency_spread (largest minus smallest output start)
 backpressure   random m_axis_tready on the structured tiles, no beat lost or
                repeated, bit-exact
-lazy_ready     a downstream that raises tready only while tvalid is high
+lazy_ready     a downstream that raises tready for one cycle, in the cycle
+               after it sees tvalid high with tready low
 core_reset     rst_n alone at its minimum length, in mid-tile with tready held
                low and with a beat held across the reset
 apb_reset      presetn alone during a tile's output and while a tile loads
@@ -1106,9 +1118,11 @@ HWCFG                              0x00000784            0x00000585
 4K30 is 3,840 x 2,160 pixels at 30 frames a second, which is 248,832,000
 pixels a second. Counted by pixels, a tile of 1,024 pixels arrives every
 4,115.2 cycles, and the grade needs 4,096, which meets the requirements' rate
-of 20/C cycles a pixel with 19 cycles a tile to spare. A downstream that raises tready only in answer to tvalid costs one
-stall cycle for every beat, 512 a tile, so the grade meets 4K30 only with
-m_axis_tready held high, as the tone mapper does.
+of 20/C cycles a pixel with 19 cycles a tile to spare. A downstream that
+raises tready only in answer to tvalid costs one stall cycle for every beat,
+512 a tile, if it raises tready in the cycle in which tvalid is high, and two,
+1,024 a tile, if it raises it a cycle later (section 8.2), so the grade meets
+4K30 only with m_axis_tready held high, as the tone mapper does.
 
 A frame is sent in whole tiles, however. 2,160 lines make 67.5 rows of
 tiles, and the loader drops a tile of fewer than 648 beats (section 8.1), so
@@ -1389,8 +1403,10 @@ average, and the output start stays constant only while each tile's last beat
 comes at least 4,096 cycles (3,891.2 ns) after the previous tile's, so the
 spare time also bounds how much the ISP may bunch its tiles. The grade meets
 the frame share only with m_axis_tready held high. A downstream that raises
-tready only in answer to tvalid adds 512 stall cycles a tile (section 16.2),
-and 4,608 cycles a tile give a share of 1.0716. The schedule, the latency in
+tready only in answer to tvalid adds 512 stall cycles a tile if it raises
+tready in the cycle in which tvalid is high, and 4,608 cycles a tile give a
+share of 1.0716. One that raises it a cycle later adds 1,024 (section 16.2),
+and 5,120 cycles a tile give a share of 1.191. The schedule, the latency in
 cycles and the output stage at five-cycle spacing are those of sections 16.2
 to 16.5.
 
@@ -2393,11 +2409,12 @@ and its run records.
 21.1 Level and function
 -----------------------
 
-Weight commands complete after a few pclk cycles, but a command pending
-during output backpressure waits until the stall ends, and software can only
-poll STATUS.WM_BUSY. The level kpn_c5_mo1 adds STATUS.WM_DONE, CTRL.WM_IRQ_EN
-and ID 0x4B504E03 (Basilisk-KPN interface, section 5.2), made from spares of
-kpn_c5_sp and new wiring only.
+A weight command clears WM_BUSY within the bound of the Basilisk-KPN interface
+specification, section 5.3, but a command pending during output backpressure
+waits until the stall ends, and software can only poll STATUS.WM_BUSY. The
+level kpn_c5_mo1 adds STATUS.WM_DONE, CTRL.WM_IRQ_EN and ID 0x4B504E03
+(Basilisk-KPN interface, section 5.2), made from spares of kpn_c5_sp and new
+wiring only.
 
 ==================================  ==============================================
 Item                                Name
