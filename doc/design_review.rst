@@ -393,7 +393,7 @@ ID    Failing case                                    Severity  Fix             
 ====  ==============================================  ========  ==================================================  ===================================================
 M1    A new register placed on an ungated spare       high      Section 21.3: where the reference register sits     The bench of kpn_c5_mo1 on the final netlist; the
       flop loses the clock enable of a gated                    behind a clock gate, the enable is built into the   final-netlist proof. The reference netlist of the
-      reference register and reloads every cycle               data pin as a hold term                             level gates neither new register (CTRL bit 3 has
+      reference register and reloads every cycle                data pin as a hold term                             level gates neither new register (CTRL bit 3 has
                                                                                                                     its enable in the data logic), so the case does
                                                                                                                     not arise there
 M2    Clock-leaf loads are judged by SS setup alone;  high      Every clk spare flop is tied (section 20.5), so no  The sign-off slack check of kpn_c5_sp in both modes

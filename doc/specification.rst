@@ -2441,7 +2441,7 @@ In the APB register file (pclk domain, reset by the APB reset alone):
   pclk, and not when the APB reset clears it. A completed write of 1 to
   STATUS bit 3 clears it, unless it is set at the same edge.
 - ctrl_q gains bit 3, written and read back like bits 0 to 2.
-- irq_q follows |(STATUS[3:0] & CTRL[3:0]).
+- irq_q follows the OR of (STATUS[3:0] & CTRL[3:0]).
 - STATUS reads wm_done_q in bit 3, CTRL reads ctrl_q[3] in bit 3, and ID
   reads 0x4B504E03.
 
