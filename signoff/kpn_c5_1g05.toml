@@ -56,7 +56,7 @@ reason = "scan flops are swapped in and stitched into chains after the floorplan
 scheme = "other"
 modes  = ["shift"]
 from   = ["rst_n", "presetn", "u_apb.*"]
-reason = "in shift mode the reset synchronizers are bypassed and every register only shifts, so no functional value crosses between the clocks"
+reason = "in test mode the reset synchronizers are bypassed and the tester holds both resets steady through a pattern; a shift moves data only along chains of one clock, and a capture cycle crosses between the clocks only through the synchronizers and held data that the func-mode entries cover"
 
 [[crossing]]
 scheme = "reset"
