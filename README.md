@@ -195,7 +195,11 @@ levels added, CI on a clean clone of commit 3eb7074 with an empty HOME took
 24.1 minutes with the machine to itself, and on a clean clone of commit
 dcc249b (release 1.5's records) 21.1 minutes. With the level added, CI on a clean clone of commit
 59bdbf0 with an empty HOME took 16.5 minutes, most of it with the machine to
-itself.
+itself. CI on a clean clone of commit b117346 with an empty HOME and
+sign-off 1.6d took 52.4 minutes (3,145 s) with the machine to itself: each
+early sign-off took 4 to 6 minutes, most of it in a second timer session at
+SS for each mode, and the four that follow kpn_c5_eco1's layout run one after
+another.
 
 ## Releases
 
