@@ -84,26 +84,35 @@ apart and tready and the reset left free.
 
 No functional fault was found. The cases below were worked.
 
-=================================================  =========================================================
-Case                                               Result
-=================================================  =========================================================
-tready toggling every cycle, pairs 5 apart         each beat waits, stalls one cycle, leaves; no loss
-tready falling as a pair arrives, rising as the    the beat leaves in the stalled cycle, the pipeline
-stall begins                                       restarts one cycle later
-Downstream that raises tready only with tvalid     no deadlock; one stall cycle for each beat
-Core reset with a beat held under backpressure     tvalid low from the reset, the beat is dropped, the next
-                                                   beat after the reset is a new one
-At most one pair after tready falls                proved over the bounded runs
-Beats in order, none lost or repeated, tlast and   proved over the bounded runs at pair spacings of 2 to 7
-tile_done with their beat, data stable while held
-Assertion at spacings 5 to 7, free and lazy        never fires
-tready
-Pairs one cycle apart                              the assertion fires and a beat is lost, in the stage
-                                                   alone and in the bench on a broken copy of the kernel
-                                                   apply (run record 08)
-Scan                                               the beat gate is open in shift; capture uses the
-                                                   functional enable
-=================================================  =========================================================
++---------------------------------------------------+-----------------------------------------------------------+
+| Case                                              | Result                                                    |
++===================================================+===========================================================+
+| tready toggling every cycle, pairs 5 apart        | each beat waits, stalls one cycle, leaves; no loss        |
++---------------------------------------------------+-----------------------------------------------------------+
+| tready falling as a pair arrives, rising as the   | the beat leaves in the stalled cycle, the pipeline        |
+| stall begins                                      | restarts one cycle later                                  |
++---------------------------------------------------+-----------------------------------------------------------+
+| Downstream that raises tready only with tvalid,   | no deadlock; one stall cycle for each beat                |
+| in the cycle in which tvalid is high              |                                                           |
++---------------------------------------------------+-----------------------------------------------------------+
+| Core reset with a beat held under backpressure    | tvalid low from the reset, the beat is dropped, the next  |
+|                                                   | beat after the reset is a new one                         |
++---------------------------------------------------+-----------------------------------------------------------+
+| At most one pair after tready falls               | proved over the bounded runs                              |
++---------------------------------------------------+-----------------------------------------------------------+
+| Beats in order, none lost or repeated, tlast and  | proved over the bounded runs at pair spacings of 2 to 7   |
+| tile_done with their beat, data stable while held |                                                           |
++---------------------------------------------------+-----------------------------------------------------------+
+| Assertion at spacings 5 to 7, free and lazy       | never fires                                               |
+| tready                                            |                                                           |
++---------------------------------------------------+-----------------------------------------------------------+
+| Pairs one cycle apart                             | the assertion fires and a beat is lost, in the stage      |
+|                                                   | alone and in the bench on a broken copy of the kernel     |
+|                                                   | apply (run record 08)                                     |
++---------------------------------------------------+-----------------------------------------------------------+
+| Scan                                              | the beat gate is open in shift; capture uses the          |
+|                                                   | functional enable                                         |
++---------------------------------------------------+-----------------------------------------------------------+
 
 Two statements of the specification did not match the design exactly and were
 reworded, with no RTL change. If rst_n changes within the setup window of the
@@ -224,8 +233,9 @@ P10   The stall and kernel-sum slacks came from       low       Section 17.7 giv
 P11   The 4,299 cycles a tile are an average. The     low       Section 17.2 gives the spacing condition and the    Bench paced run at 4,096-cycle spacing. No run at
       output start holds only with last beats at                tready-high condition. The integration notes        4,095 cycles was made (the testbench paces at
       least 4,096 cycles apart, and a downstream                repeat both                                         4,096)
-      that waits for tvalid gives a share of 1.0716
-      (1.191 if it raises tready a cycle later)
+      that raises tready in the cycle in which
+      tvalid is high gives a share of 1.0716
+      (1.191 if it raises it a cycle later)
 ====  ==============================================  ========  ==================================================  ===================================================
 
 The review found no fault in the bounds of one clk period (1,000 to 950 ps),

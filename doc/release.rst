@@ -356,7 +356,7 @@ Known weaknesses:
   analysis, so the ECO stage repairs that tree's limits. Other such gaps were
   not searched for.
 - A downstream that raises m_axis_tready only while tvalid is high costs one
-  stall cycle for each beat, so the sustained rate needs m_axis_tready held
-  high.
+  stall cycle for each beat, or two if it raises it a cycle after tvalid
+  rises, so the sustained rate needs m_axis_tready held high.
 
 The integration notes, section 8, list what the hand-off does not cover.
