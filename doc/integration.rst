@@ -98,28 +98,27 @@ east edges below the memory row, and clk and rst_n at the centre of the south
 edge, with pclk, presetn and the APB ports to their west and the scan ports to
 their east.
 
-=================================================  ====  =====  =====  =====================  ============
-Ports                                              Dir   Edge   Layer  func budget            shift budget
-=================================================  ====  =====  =====  =====================  ============
-clk                                                in    south  M5     clock, 1.0 ns          clock, 10 ns
-rst_n                                              in    south  M5     synchronized inside    5 ns on clk
-s_axis_tdata, s_axis_tuser, s_axis_tlast,          in    west   M4     400 ps on clk          5 ns on clk
-s_axis_tvalid
-s_axis_tready                                      out   west   M4     400 ps on clk          5 ns on clk
-m_axis_tdata, m_axis_tlast, m_axis_tvalid          out   east   M4     450 ps on clk          5 ns on clk
-m_axis_tready                                      in    east   M4     450 ps on clk          5 ns on clk
-pclk                                               in    south  M5     clock, 10 ns           clock, 10 ns
-presetn                                            in    south  M5     synchronized inside    5 ns on pclk
-psel, penable, pwrite, paddr, pwdata               in    south  M5     5 ns on pclk           5 ns on pclk
-prdata, pready, pslverr, irq                       out   south  M5     5 ns on pclk           5 ns on pclk
-scan_en                                            in    south  M5     held low               5 ns on clk
-                                                                                              and on pclk
-scan_mode                                          in    south  M5     held low               held high
-scan_in[6:0], scan_in[7]                           in    south  M5     no data                5 ns on clk,
-                                                                                              on pclk
-scan_out[6:0], scan_out[7]                         out   south  M5     driven low             5 ns on clk,
-                                                                                              on pclk
-=================================================  ====  =====  =====  =====================  ============
+=======================================================  ====  =====  =====  =====================  ============
+Ports                                                    Dir   Edge   Layer  func budget            shift budget
+=======================================================  ====  =====  =====  =====================  ============
+clk                                                      in    south  M5     clock, 1.0 ns          clock, 10 ns
+rst_n                                                    in    south  M5     synchronized inside    5 ns on clk
+s_axis_tdata, s_axis_tuser, s_axis_tlast, s_axis_tvalid  in    west   M4     400 ps on clk          5 ns on clk
+s_axis_tready                                            out   west   M4     400 ps on clk          5 ns on clk
+m_axis_tdata, m_axis_tlast, m_axis_tvalid                out   east   M4     450 ps on clk          5 ns on clk
+m_axis_tready                                            in    east   M4     450 ps on clk          5 ns on clk
+pclk                                                     in    south  M5     clock, 10 ns           clock, 10 ns
+presetn                                                  in    south  M5     synchronized inside    5 ns on pclk
+psel, penable, pwrite, paddr, pwdata                     in    south  M5     5 ns on pclk           5 ns on pclk
+prdata, pready, pslverr, irq                             out   south  M5     5 ns on pclk           5 ns on pclk
+scan_en                                                  in    south  M5     held low               5 ns on clk
+                                                                                                    and on pclk
+scan_mode                                                in    south  M5     held low               held high
+scan_in[6:0], scan_in[7]                                 in    south  M5     no data                5 ns on clk,
+                                                                                                    on pclk
+scan_out[6:0], scan_out[7]                               out   south  M5     driven low             5 ns on clk,
+                                                                                                    on pclk
+=======================================================  ====  =====  =====  =====================  ============
 
 The external delays apply to inputs and outputs alike. The neighbouring front
 end must therefore present s_axis_tdata, s_axis_tuser, s_axis_tlast and

@@ -71,28 +71,27 @@ out, equal those streamed from the same DEFs before (run records 23 and
 
 The grades differ in the array width and the core clock, as given below.
 
-=========================  ====================  ====================  ====================
-Parameter                  kpn                   kpn_c5                kpn_c5_1g05
-=========================  ====================  ====================  ====================
-Core clock at SS, 0.63 V,  1.0 GHz (1.0 ns)      1.0 GHz (1.0 ns)      1.053 GHz (0.95 ns)
-100 C, with 5% OCV
-APB clock                  100 MHz,              the same              the same
-                           asynchronous
-Array                      8 rows x 4 columns    8 rows x 5 columns    8 rows x 5 columns
-Tile                       36 x 36 input and     the same              the same
-                           32 x 32 output
-                           pixels
-Tile period                5,120 cycles          4,096 cycles          4,096 cycles
-Cycles per output pixel    5                     4                     4
-Output rate                200 Mpix/s (4K24      250 Mpix/s (4K30      263.2 Mpix/s
-                           needs 199.1)          needs 248.8)
-Whole-tile frame share     1.0027 at 4K24        1.0027 at 4K30        0.9526 at 4K30
-HWCFG                      0x00000784            0x00000585            0x00000585
-Outline                    33,370 um2            34,304 um2            34,304 um2, that of
-                                                                       kpn_c5
-Instances in the ISP       two, one in each      two, one in each      two, one in each
-                           camera pipe           camera pipe           camera pipe
-=========================  ====================  ====================  ====================
+============================================  ====================  ====================  ====================
+Parameter                                     kpn                   kpn_c5                kpn_c5_1g05
+============================================  ====================  ====================  ====================
+Core clock at SS, 0.63 V, 100 C, with 5% OCV  1.0 GHz (1.0 ns)      1.0 GHz (1.0 ns)      1.053 GHz (0.95 ns)
+APB clock                                     100 MHz,              the same              the same
+                                              asynchronous
+Array                                         8 rows x 4 columns    8 rows x 5 columns    8 rows x 5 columns
+Tile                                          36 x 36 input and     the same              the same
+                                              32 x 32 output
+                                              pixels
+Tile period                                   5,120 cycles          4,096 cycles          4,096 cycles
+Cycles per output pixel                       5                     4                     4
+Output rate                                   200 Mpix/s (4K24      250 Mpix/s (4K30      263.2 Mpix/s
+                                              needs 199.1)          needs 248.8)
+Whole-tile frame share                        1.0027 at 4K24        1.0027 at 4K30        0.9526 at 4K30
+HWCFG                                         0x00000784            0x00000585            0x00000585
+Outline                                       33,370 um2            34,304 um2            34,304 um2, that of
+                                                                                          kpn_c5
+Instances in the ISP                          two, one in each      two, one in each      two, one in each
+                                              camera pipe           camera pipe           camera pipe
+============================================  ====================  ====================  ====================
 
 Every grade meets the requirements' rate of 20/C cycles a pixel. A frame sent
 as whole tiles is 8,160 tiles, however, and at 1.0 GHz kpn and kpn_c5 then
@@ -152,34 +151,33 @@ The figures of kpn_c5_eco1 come from its record run (run record 19) and are
 given below beside kpn_c5's. Its configuration is kpn_c5's, with the register
 changes of the integration notes, section 11.
 
-=========================  ========================  ========================  =========================
-Figure                     kpn_c5                    kpn_c5_eco1               Source
-=========================  ========================  ========================  =========================
-Setup WNS, func SS         +17.0 ps, TNS 0           +17.0 ps, TNS 0           sign-off slack
-Hold WNS, FF               +23.7 ps func,            +18.7 ps func and shift   sign-off slack
-                           +19.9 ps shift            (a new scan hop)
-Hold WNS, SS               +47.7 ps func             +47.7 ps func             sign-off slack
-Die                        34,304 um2                34,304 um2, kpn_c5's      sign-off goals, frozen
-Cells added, removed,      n/a                       276, 22, 0, 0             sign-off frozen
-resized, moved
-Cells added, goal          n/a                       at most 440               sign-off goals
-Registers                  10,034                    10,068                    sign-off size
-Vt mix                     SLVT 9.9%                 SLVT 9.9%                 Vt mix check
-clk insertion, skew, SS    233 to 261 ps, 28 ps      233 to 261 ps, 28 ps      clock report
-Port skew                  13.1 ps                   13.1 ps                   sign-off clocks
-Output start, spread       1,576 cycles, 0           1,576 cycles, 0           bench paced
-Final netlist proof        1,327 compare points      1,327 compare points      final-netlist equivalence
-                                                     against the patched RTL
-Reference netlist          n/a                       10,068 registers proved   sign-off equiv
-                                                     equal to the final
-                                                     netlist
-Static IR drop, estimate   0.66% (4.16 mV)           0.66% (4.16 mV)           sign-off ir
-Power, estimate            32.1 mW                   32.1 mW                   sign-off power
-Coverage                   100% lines,               100% lines,               sign-off coverage
-                           98.9% branches            98.9% branches
-Mutants                    29 of 30, 20 of 20        28 of 30, 20 of 20        sign-off mutants
-                           control                   control
-=========================  ========================  ========================  =========================
+====================================  ========================  ========================  =========================
+Figure                                kpn_c5                    kpn_c5_eco1               Source
+====================================  ========================  ========================  =========================
+Setup WNS, func SS                    +17.0 ps, TNS 0           +17.0 ps, TNS 0           sign-off slack
+Hold WNS, FF                          +23.7 ps func,            +18.7 ps func and shift   sign-off slack
+                                      +19.9 ps shift            (a new scan hop)
+Hold WNS, SS                          +47.7 ps func             +47.7 ps func             sign-off slack
+Die                                   34,304 um2                34,304 um2, kpn_c5's      sign-off goals, frozen
+Cells added, removed, resized, moved  n/a                       276, 22, 0, 0             sign-off frozen
+Cells added, goal                     n/a                       at most 440               sign-off goals
+Registers                             10,034                    10,068                    sign-off size
+Vt mix                                SLVT 9.9%                 SLVT 9.9%                 Vt mix check
+clk insertion, skew, SS               233 to 261 ps, 28 ps      233 to 261 ps, 28 ps      clock report
+Port skew                             13.1 ps                   13.1 ps                   sign-off clocks
+Output start, spread                  1,576 cycles, 0           1,576 cycles, 0           bench paced
+Final netlist proof                   1,327 compare points      1,327 compare points      final-netlist equivalence
+                                                                against the patched RTL
+Reference netlist                     n/a                       10,068 registers proved   sign-off equiv
+                                                                equal to the final
+                                                                netlist
+Static IR drop, estimate              0.66% (4.16 mV)           0.66% (4.16 mV)           sign-off ir
+Power, estimate                       32.1 mW                   32.1 mW                   sign-off power
+Coverage                              100% lines,               100% lines,               sign-off coverage
+                                      98.9% branches            98.9% branches
+Mutants                               29 of 30, 20 of 20        28 of 30, 20 of 20        sign-off mutants
+                                      control                   control
+====================================  ========================  ========================  =========================
 
 3.2 Leakage-recovered level
 ---------------------------

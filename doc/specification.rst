@@ -447,21 +447,20 @@ Latency is counted from the cycle in which pixel x, the earlier pixel of a
 pair, has its last logit group requantized. Pixel x+1 finishes one cycle later
 and leaves in the same beat. The steps are given below.
 
-==============================================================  ======  =====
-Step                                                            Cycles  Total
-==============================================================  ======  =====
-Wait for pixel x+1 of the pair                                  1       1
-Final max                                                       1       2
-Subtract and exponent, 25 per lane                              1       3
-Sum of 25 exponents                                             2       5
-Reciprocal, radix 8, 3 quotient bits per stage, pipelined       6       11
-Taps, 5 per cycle per lane, 2-cycle 16 x 17 multiply            6       17
-Kernel products, one cycle behind the taps                      1       18
-25-tap sum, kept in carry-save form                             1       19
-Final add, round and clamp into the kernel apply output         1       20
-register
-Output stage register, which drives m_axis_tdata                1       21
-==============================================================  ======  =====
+================================================================  ======  =====
+Step                                                              Cycles  Total
+================================================================  ======  =====
+Wait for pixel x+1 of the pair                                    1       1
+Final max                                                         1       2
+Subtract and exponent, 25 per lane                                1       3
+Sum of 25 exponents                                               2       5
+Reciprocal, radix 8, 3 quotient bits per stage, pipelined         6       11
+Taps, 5 per cycle per lane, 2-cycle 16 x 17 multiply              6       17
+Kernel products, one cycle behind the taps                        1       18
+25-tap sum, kept in carry-save form                               1       19
+Final add, round and clamp into the kernel apply output register  1       20
+Output stage register, which drives m_axis_tdata                  1       21
+================================================================  ======  =====
 
 The softmax unit bench measures 20 cycles from pixel x's last logit to the
 kernel apply's output register. The output stage adds one register, so the
@@ -2002,23 +2001,27 @@ of the slower cells must give.
 Every logic cell of the start database is a candidate, flops included, except
 the cells below.
 
-==================================  ==============================================
-Excluded cells                      Reason
-==================================  ==============================================
-Clock network: tree buffers and     frozen with the clock tree; a step would move
-inverters, clock gates, and every   insertion delay and skew
-combinational cell with an input
-on a clock net, traced from clk
-and pclk through every cell but a
-flop or a macro
-Both flops of each of the 12        a higher Vt lengthens their resolution time
-two-flop synchronizers (stage1_q
-and stage2_q of the reset and bit
-synchronizers, 24 flops)
-Tie cells                           no delay to trade, negligible leakage
-Tap, fill and decap cells           physical only
-Memories                            macros
-==================================  ==============================================
++------------------------------------+------------------------------------------------+
+| Excluded cells                     | Reason                                         |
++====================================+================================================+
+| Clock network: tree buffers and    | frozen with the clock tree; a step would move  |
+| inverters, clock gates, and every  | insertion delay and skew                       |
+| combinational cell with an input   |                                                |
+| on a clock net, traced from clk    |                                                |
+| and pclk through every cell but a  |                                                |
+| flop or a macro                    |                                                |
++------------------------------------+------------------------------------------------+
+| Both flops of each of the 12       | a higher Vt lengthens their resolution time    |
+| two-flop synchronizers (stage1_q   |                                                |
+| and stage2_q of the reset and bit  |                                                |
+| synchronizers, 24 flops)           |                                                |
++------------------------------------+------------------------------------------------+
+| Tie cells                          | no delay to trade, negligible leakage          |
++------------------------------------+------------------------------------------------+
+| Tap, fill and decap cells          | physical only                                  |
++------------------------------------+------------------------------------------------+
+| Memories                           | macros                                         |
++------------------------------------+------------------------------------------------+
 
 19.4 Steps and their order
 --------------------------
@@ -2151,16 +2154,14 @@ round, and it fails on a step of an excluded cell.
 The planted faults of the level, besides those of kpn_c5_eco1 that apply, are
 given below.
 
-==================================  ==============================================
-Fault                               Caught by
-==================================  ==============================================
-A synchronizer flop stepped up      recovery report
-A clock-tree buffer swapped         frozen clock tree
-The scan-enable drivers stepped up  electrical limits with scan released
-one Vt
-The cells of the worst register to  setup slack
-register path stepped to RVT
-==================================  ==============================================
+===============================================================  ==============================================
+Fault                                                            Caught by
+===============================================================  ==============================================
+A synchronizer flop stepped up                                   recovery report
+A clock-tree buffer swapped                                      frozen clock tree
+The scan-enable drivers stepped up one Vt                        electrical limits with scan released
+The cells of the worst register to register path stepped to RVT  setup slack
+===============================================================  ==============================================
 
 20 Spare cells of the recovered grade
 =====================================
